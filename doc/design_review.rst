@@ -1,0 +1,209 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it
+step by step, looking for three kinds of fault: in ordinary operation, at
+limits, errors and mode changes, and in the budgets (area, pins, timing, clock
+and power). Every row below came with a failing case and was checked against
+the plan, and the plan was fixed as the row says. A second pass over the fixed
+plan found six more cases (SR-1 to SR-6). Both passes worked from the documents
+alone, and nothing was run for them.
+
+The last column names what covers each row. Testbench runs are ``+test=NAME``,
+and a directed case prints ``CASE name ok``. Results are in runs/, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 7 27 27 23
+
+   * - id
+     - kind
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - operation, limits
+     - high
+     - Two loads of one group remap onto the data register of one store at
+       distance 0. With one reference per entry, two frees return the register
+       while the second load still maps it. A 4-bit count also wraps when two
+       lanes join at 14.
+     - Each remapped lane is one reference, so n lanes add n. The count is 10
+       bits, more than the live mappings of one register, and cannot overflow.
+     - ``+test=tracker``: ``two_loads_one_store``, ``four_loads_one_store``,
+       ``two_stores_one_register``, ``frees_spread``, ``frees_one_cycle``. In
+       every run the model checks each count against the outstanding remaps.
+   * - DR-2
+     - operation
+     - high
+     - Stores 40 to A and 41 to p, then a load of A trained at distance 1. When
+       p equals A the unit confirms store 40 and the load takes the wrong
+       value, because the unit cannot see store 41.
+     - A confirm covers the predicted store only. The load-store unit's
+       ordering check replays a confirmed load when a store between the
+       predicted store and the load overlaps it (Interface, rules for the
+       neighbours).
+     - ``+test=verify``: ``ordering_replay`` (the unit confirms, the
+       load-store model replays).
+   * - DR-3
+     - operation
+     - high
+     - With one epoch bit beside the verify table, store s+128 at the load's
+       address confirms a load predicted onto s.
+     - The flops beside the table hold SSN bits 7:6, as the ring does.
+     - ``+test=verify``: ``epoch_128``, ``epoch_192`` (a verify of s after
+       stores s+128 and s+192 wrote the same address, expect replay).
+   * - DR-4
+     - operation
+     - medium
+     - Clearing a table entry at the store's rename kills entries that the
+       ring still predicts. At two stores a cycle every distance of about 44
+       or more replays.
+     - No clear at rename. Each address write sets {valid, epoch}, so an entry
+       names store s until store s+64 writes. A flush clears the entries from
+       its restore point on.
+     - ``+test=workload`` with distances 30 to 63: no replay of a correct
+       prediction, replays printed by distance.
+   * - DR-5
+     - operation, budgets
+     - medium
+     - Record ids wrap every 32 cycles at full rate, so a load trained 40
+       cycles late trains another load's record and predictor entry.
+     - The record id carries 3 generation bits, kept in the record. T3 drops a
+       message whose generation differs or whose distance exceeds 63. The port
+       takes one message a cycle and the load-store unit queues the rest.
+     - ``+test=train``: ``stale_33``, ``stale_129`` (no predictor write),
+       ``three_replays`` (three trainings in order).
+   * - DR-6
+     - limits
+     - high
+     - With the flush registered at P0, a group in P4 in the flush cycle has
+       taken its tracker reference, rename drops the prediction and the
+       register leaks.
+     - The flush gates the P4 group's output valid and ring writes in its own
+       cycle. Predictions presented up to the flush cycle keep their
+       references, and rename applies them before the squash.
+     - ``+test=flush``: ``flush_after_remap`` (flush 3 to 6 cycles after a
+       remapped load, then the frees). Every run ends with ``STATUS.idle``.
+   * - DR-7
+     - limits
+     - high
+     - A valid bit behind a clock gate gets no edge while its enable is low
+       and never resets, so ``ldb_out_valid`` repeats a beat and a stale
+       tracker tag keeps a register.
+     - Valid and state flops stay on the free-running clock, and only payload
+       is gated. Bus stage 2 data is gated by stage 1 valid.
+     - Four-state simulation after reset with idle inputs (no unknown control
+       output). ``+test=bus``: ``single_beat`` (exactly one output cycle).
+   * - DR-8
+     - limits
+     - high
+     - A reset of the unit alone in mid-traffic leaves a verify unanswered, and
+       a free answered keep 0 in reset returns a shared register twice.
+     - The Interface specification states what a reset alone loses and the
+       sequence that software runs before one. The unit is normally reset with
+       the core.
+     - ``+test=reset``: ``alone_drained``, ``alone_mid_traffic``,
+       ``first_cycle_access``. ``+test=reset_random``: minimum-length resets
+       from a random state and in each cycle of a packet transfer.
+   * - DR-9
+     - limits
+     - high
+     - A squashed store's address write arriving after the flush revalidates
+       a reused SSN, and a new load confirms against the squashed address.
+     - The flush clears the entries from its restore point on and drops such
+       writes presented in the flush cycle. The load-store unit presents no
+       squashed store's address from the flush cycle on (interface rule).
+     - ``+test=flush``: ``squashed_address`` (squashed writes from 3 cycles
+       before the flush up to the flush cycle, then a verify of the reused SSN
+       before its new write, expect replay).
+   * - DR-10
+     - budgets
+     - medium
+     - P4 with ring read, bypass and the whole tracker update is about 25 gate
+       levels, past the 0.95 ns left at SS.
+     - P4 keeps ring read, bypass and the remap decision against a registered
+       headroom of 8 free entries. The tracker's match, allocation and count
+       update move to P5, and F1 frees check the P5 group's tags.
+     - Placed timing at SS (runs/). ``+test=tracker``: ``room_8``,
+       ``room_7``, ``free_after_p4`` (a free of the tag in each of the two
+       cycles after P4).
+   * - DR-11
+     - budgets
+     - medium
+     - 2 um halos cannot hold the hold buffers (about 5 a pin at 144 and 104
+       input pins a macro), and the budgets left out their delay.
+     - Pin-side channels sized from pin, collar, row-register and buffer
+       counts (about 5 um and 7 um). Write data and mask are broadcast, so
+       their hold buffers sit on shared trunks. Hold fixes go on the write and
+       BIST paths, which have setup slack.
+     - Placed timing at SS (runs/), with P1 to column B's address pins.
+       Buffers per macro and channel density after the tree and hold repair
+       (runs/).
+   * - DR-12
+     - budgets
+     - low
+     - A minimum input delay of 0 looked as if it forced 6 to 10 hold buffers
+       on each of about 1,074 input bits.
+     - No change. The budgets count from the mean clock arrival, so a minimum
+       delay of 0 costs only skew and hold time at the port registers.
+     - Placed timing at FF (runs/), with the hold buffers on input nets.
+   * - SR-1
+     - operation
+     - high
+     - A narrow load is confirmed although its register holds more than the
+       extended load result.
+     - Fixed in the design. Only a full 8-byte load confirms. Narrow loads
+       replay and are trained with found 0.
+     - ``+test=verify``: ``narrow_replay``. The load-store model trains
+       narrow loads with found 0.
+   * - SR-2
+     - operation
+     - high
+     - A store drained to the cache and overwritten there by another core is
+       still confirmed.
+     - Interface rule. The load-store unit accepts a confirm only while the
+       predicted store is in its store queue.
+     - ``+test=verify``: ``drained_store`` (the unit confirms, the load-store
+       model replays and trains with found 0).
+   * - SR-3
+     - operation
+     - high
+     - The ring hands out the original destination register of a load that
+       was itself remapped, after rename returned that register.
+     - Interface rule. A remapped load still writes its own register, which
+       rename frees only when the load's mapping is freed.
+     - ``+test=tracker``: ``remapped_load_register``. In every run the rename
+       model checks that no mapped register is handed out again.
+   * - SR-4
+     - limits
+     - high
+     - The 2-bit epoch and the 128-SSN flush window hold for 128 stores in
+       flight, not for the 191 the plan allowed.
+     - Interface rule. At most 128 stores are renamed and not retired.
+     - The bench's models assert the limit in every run. ``+test=flush``:
+       ``window_128`` (128 stores in flight, flush at the oldest).
+   * - SR-5
+     - limits
+     - high
+     - A squashed store's ring entry is used after its SSN is reused.
+     - Fixed in the design. The flush also clears the ring valid bits of its
+       window, and an invalidated store still writes its entry with valid 0.
+     - ``+test=flush``: ``ring_after_flush``. ``+test=tracker``:
+       ``invalidated_store``.
+   * - SR-6
+     - limits
+     - medium
+     - The wait for ``STATUS.idle`` before a unit reset may never end, because
+       an architectural register that is never overwritten keeps its tracker
+       entry.
+     - Interface rule. Software overwrites every architectural register
+       before it waits.
+     - ``+test=reset``: ``alone_drained`` (the whole sequence) and
+       ``idle_needs_overwrite`` (idle stays 0 without the overwrite).
+
+We did not add a load-store input carrying its own store-queue result into the
+confirm (DR-2). The unit's verify is table based by design, and the ordering
+check already belongs to the load-store unit.

@@ -1,0 +1,415 @@
+==================================
+Memory-renaming unit specification
+==================================
+
+The memory-renaming unit sits beside rename in each core of the processor.
+For every load that rename sends it, the unit predicts how many stores back the
+load's data was written, finds that store's data register in a ring of recent
+stores and, when the prediction is confident, remaps the load's destination
+onto that register. A tracker counts the extra references that remapping
+creates, so that retirement does not free a register that a load still maps.
+The load-store unit later checks each remapped load against the predicted
+store's address and answers confirm or replay, and replays retrain the
+predictor.
+
+We build it as one flat block (top module ``mrn``) in ASAP7 at 850 MHz
+(1.176 ns) at the SS corner (0.63 V, 100 C). It holds about 48,000 cells and
+18 register-file macros. The 288-bit load-data bus of the L1 data cache passes
+through it with two register stages.
+
+Ports, registers, exact cycles and the outcome wherever requests meet are in
+the Interface specification.
+
+Function and throughput
+=======================
+
+Each cycle brings one rename group of up to 8 ops, with at most 4 loads and 2
+stores. The limits are at least 4 predictions and 3 verifies per cycle, at most
+5 cycles from a load PC to its remapped destination and at most 4 from a load
+address to confirm or replay, both without a bank conflict. The pipelines below
+give exactly 4, 3, 5 and 4, and take one training message per cycle. The
+testbench's workload run measures all four figures.
+
+Parameters
+----------
+
+=================  =========  ==============================================
+name               value      meaning
+=================  =========  ==============================================
+``TAG_W``          9          physical register tag
+``SSN_W``          8          store sequence number (SSN)
+``RID_W``          10         record id, 3 generation and 7 index bits
+``TRACKER_DEPTH``  32         tracker entries, accepted range 24 to 48
+=================  =========  ==============================================
+
+``TRACKER_DEPTH`` moves area most and sets renaming coverage, not throughput.
+We plan 32. After the first synthesis it is set within 24 to 48 so that the
+block comes nearest 48,000 cells, and the run record in runs/ gives the cell
+count and the value chosen.
+
+Units and pipelines
+===================
+
+Prediction (``u_predict``)
+--------------------------
+
+========  ============================================================
+stage     work
+========  ============================================================
+P0        hash of every slot's PC (12-bit index, 8-bit partial tag)
+          on the port inputs, then the port registers
+P1        loads compacted into 4 lanes in slot order, record ids,
+          bank arbitration (first lane per bank), row address to the
+          bank pins
+P2        bank read into the 64-bit row register of each bank
+P3        entry select, tag and confidence check, predicted SSN, record
+          write
+P4        ring read, group bypass, remap decision, output registers,
+          ring write of the group's stores
+P5        ``rn_pred_*`` valid, tracker takes the group's references
+========  ============================================================
+
+The hash moved into P0 from the start, because P1 is the deepest stage
+(compaction, arbitration and the wires to both predictor columns). A later lane
+on a bank that an earlier lane of its group took goes unpredicted.
+
+Ring read, group bypass and the remap decision fit in P4 (about 15 gate
+levels). The remap is decided against a registered tracker headroom, and the
+tracker's match, allocation and count update (about 17 levels) happen in P5,
+off the output path.
+
+After reset a sweep writes zero rows to all eight predictor banks in 128
+cycles while every lane stays unpredicted.
+
+Store ring
+----------
+
+64 flop entries {valid, SSN bits 7:6, tag}, indexed by SSN bits 5:0. A read
+hits only when the entry is valid and its epoch equals the predicted SSN's bits
+7:6. The group in P4 writes its stores at the end of P4, so the ring always
+holds exactly the stores older than the group in P4.
+
+Tracker and frees (``u_tracker``)
+---------------------------------
+
+``TRACKER_DEPTH`` entries {valid, tag, count}, where count is the number of
+extra references. Each remapped lane is one reference. The count is 10 bits,
+more than the live mappings that the core can hold of one register, so it
+never overflows and P4 needs no count check. Up to 8 frees arrive per cycle.
+
+=====  ==============================================================
+stage  work
+=====  ==============================================================
+F0     port registers
+F1     tracker update (after the P5 group's references, frees in slot
+       order), ring and in-flight store invalidation
+F2     ``rt_free_keep``
+=====  ==============================================================
+
+Every free also invalidates the ring entries and the stores still in P1 to P4
+that hold its tag, because a freed register can be reallocated while the ring
+still names it.
+
+Verify and store-address writes (``u_verify``)
+----------------------------------------------
+
+Each of the three load pipes reads the predicted store's {size, address} from
+its own copy of a 64-store table. A copy is two 32x46 banks (even and odd SSN).
+Store-address pipe 0 carries even SSNs and pipe 1 odd ones, so each pipe writes
+one bank of every copy. Beside the tables, 64 flop triples {valid, epoch} are
+set by each store-address write, so an entry names store s until store s+64
+writes.
+
+=====  ==============================================================
+stage  work
+=====  ==============================================================
+V0     port registers
+V1     read address to the bank, valid and epoch sampled
+V2     row register
+V3     compare of {size, address}, valid, epoch and full width
+V4     ``ls_vfy_done`` and ``ls_vfy_confirm``
+W0     port registers
+W1     write to the three copies and to the flop triple
+=====  ==============================================================
+
+Training (``u_train``)
+----------------------
+
+A 128-load record of four 32x46 banks keeps each load's hash and prediction.
+Record bank is record id bits 1:0, so the 4 loads of a group write 4 different
+banks in P3. The record id carries 3 generation bits, so a message for a record
+that a later load has taken is dropped.
+
+=====  ==============================================================
+stage  work
+=====  ==============================================================
+T0     port registers
+T1     record read
+T2     record row register
+T3     generation and distance check, new entry
+T4     predictor write, mask on one 16-bit entry
+=====  ==============================================================
+
+Training reads only the record, never the predictor, so P1's read port stays
+free for predictions.
+
+Configuration and MBIST (``u_config``, ``u_bist``)
+--------------------------------------------------
+
+32-bit request and response packets on valid/ready channels set the enables,
+start BIST and read the results. One controller runs March C- over a 128-row
+address space and broadcasts it to all 18 collars at once. The 32-row banks act
+on rows 0 to 31 only, so the test takes 1,280 operations plus 3 cycles of
+compare, far inside the specification's limit of 12,000 cycles. Each collar is
+one 2:1 mux ahead of every address, data, mask and enable pin, and the compare
+reads the row register, never the macro's output net. The programming sequence
+is in the BIST programming note.
+
+Load-data bus (``u_ldb``)
+-------------------------
+
+Two register stages with a valid bit each, in at the north edge and out at the
+south edge two cycles later. The valid bits are on the free-running clock and
+reset, and only the data stages are gated.
+
+Reset
+-----
+
+``rst_n`` is active low, synchronous and goes straight to the flops (no
+internal reset register). Every valid and state flop resets. Payload flops
+(tags, addresses, data) do not. The output payload of an invalid lane is
+forced to 0 ahead of its register. The minimum length
+and what a reset of the unit alone loses are in the Interface specification.
+
+Memories
+========
+
+===================  =====  ==========  ========================================
+macro                count  size (um)   use
+===================  =====  ==========  ========================================
+fakeregfile_128x64   8      8.36x33.6   predictor banks 0 to 7
+fakeregfile_32x46    6      6.08x16.8   store tables, pipe 0, 1, 2, even and odd
+fakeregfile_32x46    4      6.08x16.8   records, banks 0 to 3
+===================  =====  ==========  ========================================
+
+Each macro has one read and one write port with a bit write mask. A read and a
+write of one row in the same cycle return the old row. Each sits in
+``mrn_bank`` with its collar and row register, behind a wrapper with its own
+behavioural model, because the kit's model has other ports.
+
+==================  ===================================  ==================================
+bank                read port                            write port
+==================  ===================================  ==================================
+predictor           P1 (row address), P2 (row register)  sweep after reset, T4 training
+store table         V1, V2 of its load pipe              W1 of the pipe of its parity
+record              T1, T2                               P3
+==================  ===================================  ==================================
+
+BIST takes every port of every macro for the length of the test.
+
+Clocks and modes
+================
+
+There is one clock, port ``clk``, SDC clock ``core_clk``. Nothing is
+asynchronous.
+
+======  ==========  =============================================================
+mode    period      what is timed
+======  ==========  =============================================================
+func    1.176 ns    functional paths, collar select held at functional
+shift   10.0 ns     scan shift at 100 MHz, ``scan_en`` held at 1
+mbist   1.176 ns    BIST paths through the collars, collar select held at BIST
+======  ==========  =============================================================
+
+In func and mbist ``scan_en`` is held at 0. The collar select is the BIST
+controller's active register, held by case analysis so that each mode times
+its own side of the 2:1 muxes.
+
+- Uncertainty is 35 ps for setup and 8 ps for hold. Setup is checked at SS and
+  hold at SS and FF.
+- Derates are 5% early and late on cells and nets, and 10% on the macros,
+  whose timing views are typical only. Figures that rest on those views are
+  estimates.
+- The macros need 50 ps of setup and 50 ps of hold at every corner (55 ps each
+  with the derate) and give read data 218 ps after the clock (240 ps derated).
+- Clock slew at every register clock pin is at most 60 ps at the typical corner.
+- The registers on port paths are clocked within 30 ps of the mean clock
+  arrival, since the port budgets count from that mean.
+
+Clock gating
+------------
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``mrn_clock_gate``, with the test
+enable on ``scan_en``. Only payload is gated:
+
+- bus stage 1 data (by ``ldb_in_valid``) and stage 2 data (by stage 1 valid)
+- each bank's row register (by the registered read enable)
+- ring and tracker tags and counts (by their write enables)
+- the BIST controller's datapath
+
+Valid and state flops never sit behind a gate, so a synchronous reset reaches
+them in any cycle. The macros' clock pins join the register tree after it is
+built, so that the macros are not clocked early and the hold buffers on their
+pins stay few.
+
+Scan
+----
+
+Full scan with 16 chains, ``scan_in[15:0]`` at the north edge and
+``scan_out[15:0]`` at the south edge. The bus stages are in the chains. The
+longest chain is at most 10% longer than the shortest. Chains are stitched by
+location after the first global placement. No scan flop has an asynchronous
+reset, and none is needed.
+
+Power
+=====
+
+- Cell rails on M1 with M2 follow-pins.
+- Straps on M8 (horizontal) and M9 (vertical) only, with via stacks to every
+  rail and to the macros' M4 supply pins. Signals stay on M1 to M7.
+- Static IR drop within 3% per rail, fed at a 50 um grid of bump points on the
+  M9 straps.
+- Macro power for the drop is 1.6 mW per 128x64 and 0.7 mW per 32x46, 19.8 mW
+  for all 18, since the views carry none. Cell power comes from the workload
+  run.
+
+Floorplan
+=========
+
+The die is a rectangle twice as tall as wide, about 92 x 184 um, at 52%
+utilization (cells, taps and macros over the core). Data flows from west
+(rename) to east (load-store unit).
+
+::
+
+    north: cfg_ pins, rst_n, scan_en | ldb_in pins (x 30..70) | scan_in
+   +--------------------------------------------------------------------+
+   | config, BIST controller         | bus stage 1                      |
+   |------+--+----+--+----+-------+--+------+------+------+--+----------|
+   | west |cA|col |cB|col |train- |cR|record| back |store |cS| LSU band |
+   | band |  | A  |  | B  |ing    |  |banks | side |tables|  | V0..V4,  |
+   | P0.. |  |0..3|  |4..7|logic  |  |0..3  |      |MY    |  | W0, W1,  |
+   | P4,  |  |R0  |  |R0  |T0..T4 |  |R0    |      |      |  | T0       |
+   | ring,|  |    |  |    |       |  |      |      |      |  |          |
+   | P5   |  |    |  |    |       |  |      |      |      |  |          |
+   |------+--+----+--+----+-------+--+------+------+------+--+----------|
+   | tracker frees F0..F2            | bus stage 2                      |
+   +--------------------------------------------------------------------+
+    south: rt_ pins | ldb_out pins (x 30..70) | scan_out
+    west edge: rn_ pins and clk        east edge: ls_ pins
+
+Outline
+-------
+
+The core lies 1.08 um inside the die on every side (4 rows, 20 sites). The die
+width W is the smallest multiple of 0.27 um with
+
+.. math::
+
+   0.52\,(W - 2.16)(2W - 2.16) \ge A_{cells} + A_{taps} + A_{macros}
+
+and the height is 2W, so both core edges fall on the row (0.27 um) and site
+(0.054 um) grids. A_macros is 8 x 8.36 x 33.6 + 10 x 6.08 x 16.8 = 3,269 um2.
+
+The trial outline takes A_cells and A_taps from the first synthesis. At RTL
+freeze the outline is computed again from the first full pass's routed cell
+area (scan, tree and repair included) and then fixed. Both runs record their
+figures and the outline in runs/. The plan's 92 x 184 um stands for about
+5,200 um2 of cells and taps, 0.11 um2 a cell at 48,000 cells.
+
+Macro columns
+-------------
+
+All macro pins are on the left edge on M4 (210 signal pins at 0.144 um pitch on
+a 128x64, 152 at 0.096 um on a 32x46). From west to east:
+
+=================  ======  ===========  ========================================
+column             macros  orientation  pins face
+=================  ======  ===========  ========================================
+predictor A        0 to 3  R0           west band (P1, P2 logic)
+predictor B        4 to 7  R0           channel between A and B
+records            0 to 3  R0           training logic
+store tables       6       MY           LSU band
+=================  ======  ===========  ========================================
+
+Banks are numbered from south to north within a column. The store tables run
+pipe 0 even, pipe 0 odd, pipe 1 even, pipe 1 odd, pipe 2 even, pipe 2 odd. In a
+column the macros are stacked at 125 rows (33.75 um) for a 128x64 and 63 rows
+(17.01 um) for a 32x46, so every macro sits on the row grid. The columns are
+centred in height and end short of the core edges, leaving the north and south
+strips for the bus stages, configuration and the free path. The 288 bus wires
+run north to south on M5 and M7 over the columns, since the macros block only
+M1 to M4.
+
+Pin-side channels
+-----------------
+
+Each macro's pin side has a channel for its collar muxes, its row register and
+the hold buffers on its inputs. The macros need 50 ps of hold at every corner,
+which takes up to about five buffers a pin. We size the channel at 50% cell
+density over the macro's height:
+
+=========================  ===========================  ===========================
+item                       128x64 (33.6 um tall)        32x46 (16.8 um tall)
+=========================  ===========================  ===========================
+collar muxes (AO22x1)      144 x 0.131 = 18.9 um2       104 x 0.131 = 13.6 um2
+row register (SDFHx1)      64 x 0.365 = 23.3 um2        46 x 0.365 = 16.8 um2
+hold buffers (HB1xp67)     5 x 144 x 0.058 = 42.0 um2   5 x 104 x 0.058 = 30.3 um2
+total                      84.2 um2                     60.7 um2
+width at 50%               5.0 um (93 sites)            7.2 um (134 sites)
+=========================  ===========================  ===========================
+
+The counts are the macros' input pins without the two clocks. Channel cB, east
+of column A, is sized for column B, whose pins face it. Predictor write data
+and mask are one bus broadcast to all eight banks, so their hold buffers can
+sit on the shared trunk and the channels have room to spare. Hold fixes go on
+the write and BIST paths, which have setup slack, and P1's read address keeps
+its logic depth as minimum delay.
+
+Timing budget
+=============
+
+At SS a stage has 1,176 - 35 = 1,141 ps after setup uncertainty. With the
+kit's SS Liberty for the LVT scan flop (about 75 ps clock to output and 25 ps
+setup at typical loads), about 10 ps of clock derate past the common path and
+5% on the data path:
+
+===========================  ============================  =======================
+stage kind                   fixed costs                   left for logic and wire
+===========================  ============================  =======================
+register to register         75 + 25 + 10 ps               about 980 ps
+register to macro pin        75 + 55 (setup) + 10 ps       about 950 ps, less hold
+                                                           buffers on the pin
+macro to row register        240 (read) + 25 + 10 ps       about 825 ps, wire only
+===========================  ============================  =======================
+
+P1 (about 20 levels with the wires to column B) is the tightest, and it is
+the first path we read in each placed timing report.
+
+Port budgets (Interface specification, Ports) count from the mean clock
+arrival at the port registers. Every input goes straight into a register
+(``rn_pc`` through the 3-input XOR of the hash) and every output comes straight
+from one, so the time inside the block at an edge is 1,141 ps less the edge's
+budget:
+
+==================  ==================  =====================================
+edge                inside the block    path
+==================  ==================  =====================================
+west (``rn_``)      721 ps              pin, hash XOR, P0 register
+east (``ls_``)      541 ps              pin to V0, W0, T0 registers
+south (``rt_``)     611 ps              pin to F0 registers
+north (``cfg_``)    671 ps              pin to request register
+bus (``ldb_``)      551 ps              pin to stage 1, stage 2 to pin
+==================  ==================  =====================================
+
+``cfg_req_ready`` is the one output with a combinational term, the AND of its
+register with ``rst_n``, so that no request is accepted in the first reset
+cycle. That path from the ``rst_n`` pin has 1,141 - 420 - 470 = 251 ps, so
+``rst_n`` enters at the north edge beside ``cfg_req_ready``. The ``rst_n`` net
+also fans out to every state flop within one cycle and gets its own buffer
+tree.
+
+A minimum input delay of 0 costs only clock skew and hold time at the port
+registers, because the budgets count from the mean arrival.
+
+At most 25% of the cells are SLVT, counted in each run record.

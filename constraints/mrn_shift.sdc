@@ -1,0 +1,44 @@
+# CORE CLOCK
+create_clock -name core_clk -period 10000 [get_ports clk]    ;# ps and fF, the units of the kit's libraries
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks core_clk]
+}
+
+# TEST CONTROLS
+# Scan shift holds every scan flop on its scan input and every clock gate open.
+set_case_analysis 1 [get_ports scan_en]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_inputs]
+set_load 3 [all_outputs]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The register-file macros have a typical view only, so their delays get 10% either way
+# and their setup and hold checks grow by 10% (a check shrunk by an early derate of 0.90
+# would ease hold).
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_*]
+
+# PORT BUDGETS
+# Budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# EVERY PORT
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_input_delay {*}$outside -max 4000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 4000 $outputs
+set_output_delay {*}$outside -min 0 $outputs

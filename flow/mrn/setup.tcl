@@ -1,0 +1,106 @@
+# KIT
+set kit $::env(FLOW_KIT)
+set tech_lef $kit/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+    lappend cell_lefs $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeregfile_128x64 fakeregfile_32x46}
+set macro_lefs {}
+set macro_libs {}
+foreach macro $macro_masters {
+    lappend macro_lefs $kit/lef/$macro.lef
+    lappend macro_libs $kit/lib/NLDM/$macro.lib
+}
+
+proc kit_libs {corner} {
+    set libs {}
+    foreach vt {R L SL} {
+        foreach group {AO OA SIMPLE} {
+            lappend libs [glob $::kit/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz]
+        }
+        lappend libs $::kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+        lappend libs $::kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    }
+    return $libs
+}
+
+# The macros have a typical view only, which serves both corners.
+set corners {slow fast}
+set corner_libs(slow) [concat [kit_libs SS] $macro_libs]
+set corner_libs(fast) [concat [kit_libs FF] $macro_libs]
+
+set rc_script $kit/setRC.tcl
+set rcx_rules $kit/rcx_patterns.rules
+set tracks_script $kit/openRoad/make_tracks.tcl
+set klayout_tech $kit/KLayout/asap7.lyt
+set cell_gds {}
+foreach vt {R L SL} {
+    lappend cell_gds $kit/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+
+# DESIGN
+set design mrn
+set netlist $::env(FLOW_NETLIST)
+set sdc_file $::env(FLOW_SDC)
+set build $::env(FLOW_DIR)
+set stages {floorplan swap gplace stitch place clock repair groute droute fill finish}
+
+# CELLS
+# The platform bars the x1p and xp sizes. New cells come from RVT and LVT only, so that
+# the share of SLVT stays what synthesis chose, under the limit of 25%.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* *_SL}
+set buffer_cell BUFx4_ASAP7_75t_R
+
+# FLOORPLAN
+set utilization 0.52
+set aspect_ratio 2.0
+set core_margin 1.08                 ;# four rows
+set site_name asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 0.54                  ;# ten sites, two rows, on the sides away from the pins
+set channel_fill 0.6                 ;# share of a pin-side channel that its cells may fill
+set hold_buffers_per_pin 5
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# POWER GRID
+set rail_width 0.018
+set strap_width_m8 0.064
+set strap_pitch_m8 10.8
+set strap_width_m9 0.6
+set strap_pitch_m9 2.7
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+set place_density 0.62
+
+# SCAN
+set scan_chains 16
+set scan_flop_from {^DFFHQNx([123])_(ASAP7_75t_[A-Z]+)$}   ;# plain flop and its scan twin
+set scan_flop_to {SDFHx\1_\2}
+set scan_enable_fanout 24
+
+# CLOCK TREE
+set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_max_skew 30
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 10
+
+# FILL
+# Each threshold voltage has fillers of its own implant.
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+source flow/lib/flow.tcl

@@ -1,0 +1,364 @@
+set kit $::env(FLOW_KIT)
+set def_file $::env(CHECK_DEF)
+set netlist $::env(FLOW_NETLIST)
+set settings flow/mrn/setup.tcl
+set failures 0
+
+proc fail {message} {
+    puts "CHECK-FAIL: $message"
+    incr ::failures
+}
+
+proc pass {message} {
+    puts "CHECK-PASS: $message"
+}
+
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeregfile_128x64 fakeregfile_32x46} {
+    read_lef $kit/lef/$macro.lef
+}
+read_def $def_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc area_of {master} {
+    return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# OUTLINE
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+if {abs($die_height - 2.0 * $die_width) > 0.001} {
+    fail "die is [format %.3f $die_width] x [format %.3f $die_height] um, not 2:1"
+} else {
+    pass "die [format %.2f $die_width] x [format %.2f $die_height] um, 2:1"
+}
+
+# UTILIZATION
+# At the trial outline the synthesized netlist's cells, the taps and the macros count;
+# placed, every cell but fill counts as well.
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set macro_area 0.0
+set tap_area 0.0
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[string match FILLER* $name] || [string match DECAP* $name]} {
+        continue
+    }
+    set placed_area [expr {$placed_area + [area_of $master]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [area_of $master]}]
+    } elseif {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* $name]} {
+        set tap_area [expr {$tap_area + [area_of $master]}]
+    }
+}
+set netlist_area 0.0
+set netlist_cells 0
+set text [read [open $netlist]]
+foreach {line master} [regexp -all -inline -line {^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s} $text] {
+    set lef_master [[ord::get_db] findMaster $master]
+    if {$lef_master eq "NULL"} {
+        fail "netlist cell $master has no LEF view"
+        continue
+    }
+    set netlist_area [expr {$netlist_area + [area_of $lef_master]}]
+    incr netlist_cells
+}
+if {$netlist_cells == 0} {
+    fail "no standard cell read from $netlist"
+}
+set trial [expr {100.0 * ($netlist_area + $tap_area + $macro_area) / $core_area}]
+set placed [expr {100.0 * $placed_area / $core_area}]
+puts "utilization at the trial outline [format %.2f $trial]% (target 52), placed [format %.2f $placed]%"
+if {$trial < 50.0 || $trial > 56.0} {
+    fail "utilization at the trial outline [format %.2f $trial]% is outside 50 to 56%"
+} else {
+    pass "utilization at the trial outline [format %.2f $trial]%"
+}
+
+# MACROS
+set expected {
+    *u_predict*u_bank_* R0 8
+    *u_train*u_bank_* R0 4
+    *u_verify*u_bank_p* MY 6
+}
+foreach {pattern orientation count} $expected {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} {
+            continue
+        }
+        incr found
+        if {[$inst getOrient] ne $orientation} {
+            fail "[$inst getName] faces [$inst getOrient], not $orientation"
+        }
+    }
+    if {$found != $count} {
+        fail "$found macros match $pattern, not $count"
+    } else {
+        pass "$count macros $pattern checked for $orientation"
+    }
+}
+
+# KEEP-OUTS AND CHANNELS
+# No row comes within the halo of a macro, and the pin side of each macro faces a channel
+# of rows at least as wide as the plan asks (about 5 um for a 128x64, 7 um for a 32x46).
+set halo 0.5
+set channel_min(fakeregfile_128x64) 4.5
+set channel_min(fakeregfile_32x46) 6.3
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set rows [$block getRows]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [um [$box xMin]]
+    set y0 [um [$box yMin]]
+    set x1 [um [$box xMax]]
+    set y1 [um [$box yMax]]
+    foreach row $rows {
+        set row_box [$row getBBox]
+        if {[um [$row_box xMin]] < $x1 + $halo && [um [$row_box xMax]] > $x0 - $halo &&
+            [um [$row_box yMin]] < $y1 + $halo - 0.01 && [um [$row_box yMax]] > $y0 - $halo + 0.01} {
+            fail "row [$row getName] lies within the halo of [$inst getName]"
+            break
+        }
+    }
+    # The pins sit on the macro's west edge in R0 and on its east edge in MY.
+    if {[$inst getOrient] eq "MY"} {
+        set face_from $x1
+        set face_to [um [$core xMax]]
+    } else {
+        set face_from [um [$core xMin]]
+        set face_to $x0
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other eq $inst || [um [$other_box yMax]] <= $y0 || [um [$other_box yMin]] >= $y1} {
+            continue
+        }
+        if {[$inst getOrient] eq "MY" && [um [$other_box xMin]] >= $x1} {
+            set face_to [expr {min($face_to, [um [$other_box xMin]])}]
+        } elseif {[$inst getOrient] ne "MY" && [um [$other_box xMax]] <= $x0} {
+            set face_from [expr {max($face_from, [um [$other_box xMax]])}]
+        }
+    }
+    set channel [expr {$face_to - $face_from}]
+    set need $channel_min([[$inst getMaster] getName])
+    if {$channel < $need} {
+        fail "[$inst getName] has a pin-side channel of [format %.2f $channel] um, under $need"
+    }
+    set row_in_channel 0
+    foreach row $rows {
+        set row_box [$row getBBox]
+        if {[um [$row_box xMin]] < $face_to && [um [$row_box xMax]] > $face_from &&
+            [um [$row_box yMin]] >= $y0 && [um [$row_box yMax]] <= $y1} {
+            set row_in_channel 1
+            break
+        }
+    }
+    if {!$row_in_channel} {
+        fail "the pin-side channel of [$inst getName] holds no row"
+    }
+}
+pass "halos and pin-side channels of [llength $macros] macros checked"
+
+# PIN SIDES
+proc edge_of {term} {
+    set box [$term getBBox]
+    set die [[ord::get_db_block] getDieArea]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMin] <= [$die xMin]} {
+        return [list west $x $y]
+    }
+    if {[$box xMax] >= [$die xMax]} {
+        return [list east $x $y]
+    }
+    if {[$box yMin] <= [$die yMin]} {
+        return [list south $x $y]
+    }
+    if {[$box yMax] >= [$die yMax]} {
+        return [list north $x $y]
+    }
+    return [list inside $x $y]
+}
+# prefix, edge, share of the width from and to
+set sides {
+    rn_ west 0 1
+    ls_ east 0 1
+    rt_ south 0 0.5
+    cfg_ north 0 1
+    scan_in north 0 1
+    scan_out south 0 1
+    ldb_in north 0.326 0.761
+    ldb_out south 0.326 0.761
+}
+foreach {prefix side from to} $sides {
+    set count 0
+    foreach term [$block getBTerms] {
+        if {![string match ${prefix}* [$term getName]]} {
+            continue
+        }
+        incr count
+        lassign [edge_of $term] edge x y
+        set share [expr {double($x - [$die xMin]) / [$die dx]}]
+        if {$edge ne $side} {
+            fail "port [$term getName] is on the $edge edge, not $side"
+        } elseif {($side eq "north" || $side eq "south") && ($share < $from || $share > $to)} {
+            fail "port [$term getName] lies at [format %.2f [um $x]] um, outside [format %.1f [expr {$from * $die_width}]] to [format %.1f [expr {$to * $die_width}]] um"
+        }
+    }
+    if {$count == 0} {
+        fail "no port starts with $prefix"
+    } else {
+        pass "$count ports $prefix* on the $side edge"
+    }
+}
+
+# SCAN CHAINS
+# Each chain is traced from its scan input through the SI pins, across any buffers that
+# repair put in, to its scan output.
+proc next_stops {net} {
+    set stops {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && $pin eq "SI"} {
+            lappend stops [list flop $inst]
+        } elseif {[regexp {^(BUF|HB)} $master] && [$iterm isInputSignal]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend stops [list through [$out getNet]]
+                }
+            }
+        }
+    }
+    foreach term [$net getBTerms] {
+        if {[$term getIoType] eq "OUTPUT"} {
+            lappend stops [list port $term]
+        }
+    }
+    return $stops
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+set lengths {}
+set chained 0
+for {set chain 0} {$chain < 16} {incr chain} {
+    set term [$block findBTerm scan_in\[$chain\]]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        fail "scan_in\[$chain\] is missing or drives nothing"
+        continue
+    }
+    set frontier [list [$term getNet]]
+    set length 0
+    set ended ""
+    set steps 0
+    while {$frontier ne {} && $ended eq "" && $steps < 100000} {
+        incr steps
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        set flops {}
+        set ports {}
+        set throughs {}
+        foreach stop [next_stops $net] {
+            lassign $stop kind object
+            switch $kind {
+                flop {lappend flops $object}
+                port {lappend ports $object}
+                through {lappend throughs $object}
+            }
+        }
+        if {[llength $flops] > 1} {
+            fail "chain $chain forks at net [$net getName]"
+            break
+        }
+        if {[llength $flops] == 1} {
+            incr length
+            set qn [[lindex $flops 0] findITerm QN]
+            if {[$qn getNet] eq "NULL"} {
+                fail "chain $chain stops at [[lindex $flops 0] getName]"
+                break
+            }
+            set frontier [list [$qn getNet]]
+        } elseif {$ports ne {}} {
+            set ended [[lindex $ports 0] getName]
+        } else {
+            set frontier [concat $frontier $throughs]
+        }
+    }
+    if {$ended ne "scan_out\[$chain\]"} {
+        fail "chain $chain from scan_in\[$chain\] ends at '$ended' after $length flops"
+    }
+    lappend lengths $length
+    incr chained $length
+}
+if {[llength $lengths] == 16} {
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    puts "scan chains: $lengths"
+    if {$shortest == 0 || $longest > 1.1 * $shortest} {
+        fail "scan chains of $shortest to $longest flops are not balanced within 10%"
+    } else {
+        pass "16 chains of $shortest to $longest flops"
+    }
+}
+if {$chained != $scan_flops} {
+    fail "$chained of $scan_flops scan flops lie on the chains"
+} else {
+    pass "every one of $scan_flops scan flops is on a chain"
+}
+
+# ROUTING LAYERS
+# The flow's signal range ends at M7, and no signal pin or wire of the DEF lies above it.
+set setup_text [read [open $settings]]
+if {![regexp -line {^set signal_layers M(\d)-M(\d)} $setup_text -> lowest highest]} {
+    fail "no signal layer range in $settings"
+} elseif {$highest > 7} {
+    fail "the flow routes signals up to M$highest"
+} else {
+    pass "the flow routes signals on M$lowest to M$highest"
+}
+set def_text [read [open $def_file]]
+set pins_section ""
+set nets_section ""
+regexp {\nPINS [^\n]*\n(.*?)\nEND PINS} $def_text -> pins_section
+regexp {\nNETS [^\n]*\n(.*?)\nEND NETS} $def_text -> nets_section
+set high [regexp -all {\m(M8|M9|Pad)\M} $nets_section]
+foreach pin [split [string map [list "\n    - " "\x01"] $pins_section] "\x01"] {
+    if {![regexp {USE (POWER|GROUND)} $pin]} {
+        incr high [regexp -all {\m(M8|M9|Pad)\M} $pin]
+    }
+}
+if {$high > 0} {
+    fail "$high signal pin or wire shapes of the DEF lie above M7"
+} else {
+    pass "no signal pin or wire above M7"
+}
+
+if {$failures > 0} {
+    puts "CHECK FAILED: $failures"
+    exit 1
+}
+puts "CHECK PASSED"

@@ -1,6 +1,6 @@
 // Memory-renaming unit with store-distance prediction.
 module mrn #(
-    parameter TRACKER_DEPTH = 32
+    parameter TRACKER_DEPTH = 48
 ) (
     input  wire         clk,
     input  wire         rst_n,

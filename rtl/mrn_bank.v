@@ -28,12 +28,69 @@ module mrn_bank #(
 );
 
     // COLLAR MUXES
-    wire              macro_rd_en   = bist_active ? bist_rd : rd_en;
-    wire [ADDR_W-1:0] macro_rd_addr = bist_active ? bist_addr : rd_addr;
-    wire              macro_wr_en   = bist_active ? bist_wr : wr_en;
-    wire [ADDR_W-1:0] macro_wr_addr = bist_active ? bist_addr : wr_addr;
-    wire [WIDTH-1:0]  macro_wr_data = bist_active ? {WIDTH{bist_data}} : wr_data;
-    wire [WIDTH-1:0]  macro_wr_mask = bist_active ? {WIDTH{1'b1}} : wr_mask;
+    // Each mux stays a module of its own through synthesis, so that exactly one BIST mux
+    // stands ahead of every macro input pin and none is folded into functional logic.
+    wire              macro_rd_en;
+    wire [ADDR_W-1:0] macro_rd_addr;
+    wire              macro_wr_en;
+    wire [ADDR_W-1:0] macro_wr_addr;
+    wire [WIDTH-1:0]  macro_wr_data;
+    wire [WIDTH-1:0]  macro_wr_mask;
+
+    mrn_bist_mux #(
+        .WIDTH (1)
+    ) u_rd_en_mux (
+        .select     (bist_active),
+        .functional (rd_en),
+        .test       (bist_rd),
+        .out        (macro_rd_en)
+    );
+
+    mrn_bist_mux #(
+        .WIDTH (ADDR_W)
+    ) u_rd_addr_mux (
+        .select     (bist_active),
+        .functional (rd_addr),
+        .test       (bist_addr),
+        .out        (macro_rd_addr)
+    );
+
+    mrn_bist_mux #(
+        .WIDTH (1)
+    ) u_wr_en_mux (
+        .select     (bist_active),
+        .functional (wr_en),
+        .test       (bist_wr),
+        .out        (macro_wr_en)
+    );
+
+    mrn_bist_mux #(
+        .WIDTH (ADDR_W)
+    ) u_wr_addr_mux (
+        .select     (bist_active),
+        .functional (wr_addr),
+        .test       (bist_addr),
+        .out        (macro_wr_addr)
+    );
+
+    mrn_bist_mux #(
+        .WIDTH (WIDTH)
+    ) u_wr_data_mux (
+        .select     (bist_active),
+        .functional (wr_data),
+        .test       ({WIDTH{bist_data}}),
+        .out        (macro_wr_data)
+    );
+
+    mrn_bist_mux #(
+        .WIDTH (WIDTH)
+    ) u_wr_mask_mux (
+        .select     (bist_active),
+        .functional (wr_mask),
+        .test       ({WIDTH{1'b1}}),
+        .out        (macro_wr_mask)
+    );
+
     wire [WIDTH-1:0]  macro_rd_data;
 
     // MACRO

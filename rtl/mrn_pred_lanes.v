@@ -16,7 +16,7 @@ module mrn_pred_lanes (
     input  wire         rn_flush,
 
     input  wire         sweep_busy,
-    input  wire         bist_active,
+    input  wire         bist_busy,
 
     // registered flush and group SSN at P1
     output reg          flush,
@@ -205,7 +205,7 @@ module mrn_pred_lanes (
             ptag_next[(k/8)*8 +: 8]    = ptag_next[(k/8)*8 +: 8] | ({8{select[k]}} & ptag[(k%8)*8 +: 8]);
             before_next[(k/8)*2 +: 2]  = before_next[(k/8)*2 +: 2] | ({2{select[k]}} & stores_ahead[(k%8)*2 +: 2]);
         end
-        won_next = won_next & {4{~sweep_busy & ~bist_active}};
+        won_next = won_next & {4{~sweep_busy & ~bist_busy}};
     end
 
     // P1 LOAD STORE COUNTS

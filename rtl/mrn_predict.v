@@ -84,7 +84,7 @@ module mrn_predict (
         .rn_ssn          (rn_ssn),
         .rn_flush        (rn_flush),
         .sweep_busy      (sweep_busy),
-        .bist_active     (bist_active),
+        .bist_busy       (bist_busy),
         .flush           (flush),
         .group_ssn       (group_ssn),
         .store_valid     (p1_store_valid),

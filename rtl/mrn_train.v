@@ -79,7 +79,7 @@ module mrn_train (
     assign read_bank[3] = read_valid & (read_rid[1:0] == 2'd3);
 
     // A record read while the BIST owns the macros returns no record, so the message is dropped here.
-    wire       access_valid_next = read_valid & ~bist_active;
+    wire       access_valid_next = read_valid & ~bist_busy;
 
     reg        access_valid;
     reg  [2:0] access_generation;

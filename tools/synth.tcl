@@ -19,6 +19,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# COLLAR MUXES
+# The BIST collar muxes keep their own module, so that synthesis folds none of them into
+# the functional address and data logic and each macro input has exactly one.
+set_keep_hierarchy mrn_bist_mux*
+
 # DESIGN
 set parameters {}
 foreach parameter $::env(SYNTH_PARAMETERS) {

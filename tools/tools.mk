@@ -86,3 +86,12 @@ placed_equivalence:
 tools_present:
 	@for tool in $(GATESYN) laypnr poppy $(EQCHECK); do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# FOUR-STATE SIMULATOR OF THE OWN CHECKS
+# The scan flush and the reset check run on it, each from a file list and its bench's top,
+# with the bench's plusargs added by the check. Netlists take the kit's cell models without
+# their timing, so that every register starts unknown and no delay hides a fault.
+SIM4_THREADS   ?= 4
+SIM4           ?= poppy sim --threads $(SIM4_THREADS) --timescale 1ns/1ps
+sim4_run        = $(SIM4) -f $(1) --top $(2)
+sim4_netlist_run = $(SIM4) -nospecify -f $(1) --top $(2)

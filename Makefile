@@ -9,6 +9,7 @@ SIGNOFF_CORES  ?= 8
 include tools/tools.mk
 include flow/flow.mk
 -include model/model.mk
+include scripts/checks.mk
 
 # FUNCTION
 # The bench, mutants and coverage are run by the sign-off command on the RTL.
@@ -32,7 +33,7 @@ check_slvt: $(FLOW_DIR)/place/$(FLOW_DESIGN).odb
 check_slvt_bad:
 	! tclsh scripts/check_slvt.tcl tests/cases/slvt_over.v
 
-placed_checks: check_floorplan check_floorplan_bad check_slvt check_slvt_bad
+placed_checks: check_floorplan check_floorplan_bad check_slvt check_slvt_bad own_checks
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the summary line counts them.

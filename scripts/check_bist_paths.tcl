@@ -1,0 +1,489 @@
+set macro_count 18
+set read_pin rdata_out
+set input_pins {raddr_in waddr_in wdata_in wmask_in ren_in wen_in}
+
+proc fail {message} {
+    puts "BIST PATHS FAIL: $message"
+    exit 1
+}
+
+if {[llength $argv] < 2} {
+    puts stderr "usage: tclsh scripts/check_bist_paths.tcl NETLIST MODEL..."
+    exit 2
+}
+set netlist [lindex $argv 0]
+set models [lrange $argv 1 end]
+foreach path [list $netlist {*}$models] {
+    if {![file isfile $path]} {
+        fail "$path is missing"
+    }
+}
+
+proc read_text {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# PIN DIRECTIONS
+# Taken from the cell and macro models: each declaration line of a module gives the
+# direction and width of its pins. Primitives are skipped.
+proc read_model {path} {
+    set module ""
+    foreach line [split [read_text $path] \n] {
+        if {[regexp {^\s*module\s+(\w+)} $line -> name]} {
+            set module $name
+            set ::is_model($module) 1
+            continue
+        }
+        if {[regexp {^\s*(endmodule|primitive)\M} $line]} {
+            set module ""
+            continue
+        }
+        if {$module eq "" || ![regexp {^\s*(input|output|inout)\s+(.*)$} $line -> direction rest]} {
+            continue
+        }
+        regsub {//.*$} $rest {} rest
+        regsub -all {\m(wire|reg|logic)\M} $rest {} rest
+        set msb 0
+        set lsb 0
+        set vector 0
+        if {[regexp {^\s*\[(\d+):(\d+)\]\s*(.*)$} $rest -> msb lsb rest]} {
+            set vector 1
+        }
+        foreach name [split [string map {; "" ) ""} $rest] ,] {
+            set name [string trim $name]
+            if {$name ne ""} {
+                set ::pin_direction($module,$name) $direction
+                set ::pin_range($module,$name) [list $vector $msb $lsb]
+            }
+        }
+    }
+}
+foreach path $models {
+    read_model $path
+}
+
+# The kit's models are RVT only, and an LVT or SLVT cell has the pins of its RVT twin.
+proc model_of {master} {
+    regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R} model
+    return $model
+}
+
+proc kind_of {master} {
+    switch -regexp -- $master {
+        {^(BUF|HB)}        { return buffer }
+        {^INV}             { return inverter }
+        {^(SDF|DFF|DHL|DLL|ICG)} { return sequential }
+        {^fakeregfile_}    { return macro }
+        {^TIE}             { return tie }
+        default            { return logic }
+    }
+}
+
+# NETLIST
+# One flat module of cell instances with named connections, port and wire declarations,
+# and plain assigns. Any other statement, or text left over in an instance's connections,
+# stops the check.
+proc net_bits {expression} {
+    set expression [string trim $expression]
+    if {$expression eq ""} {
+        return {}
+    }
+    if {[regexp {^\{(.*)\}$} $expression -> inner]} {
+        set bits {}
+        foreach part [split $inner ,] {
+            lappend bits {*}[net_bits $part]
+        }
+        return $bits
+    }
+    if {[regexp {^1'b([01])$} $expression -> value]} {
+        return [list "1'b$value"]
+    }
+    if {[regexp {^\\(\S+)$} $expression -> name]} {
+        return [list $name]
+    }
+    if {[regexp {^([A-Za-z_][\w$]*)\s*\[(\d+):(\d+)\]$} $expression -> name msb lsb]} {
+        set bits {}
+        set step [expr {$msb >= $lsb ? -1 : 1}]
+        for {set bit $msb} {$bit != $lsb + $step} {incr bit $step} {
+            lappend bits "$name\[$bit\]"
+        }
+        return $bits
+    }
+    if {[regexp {^([A-Za-z_][\w$]*)\s*\[(\d+)\]$} $expression -> name bit]} {
+        return [list "$name\[$bit\]"]
+    }
+    if {[regexp {^[A-Za-z_][\w$]*$} $expression]} {
+        if {[info exists ::net_range($expression)]} {
+            return [net_bits "$expression\[[join $::net_range($expression) :]\]"]
+        }
+        return [list $expression]
+    }
+    fail "unparsed connection '$expression'"
+}
+
+proc connect {instance pin direction net} {
+    if {[string match 1'b* $net]} {
+        return
+    }
+    set ::pin_net($instance,$pin) $net
+    if {$direction eq "output"} {
+        if {[info exists ::driver($net)]} {
+            fail "net $net has two drivers, $::driver($net) and $instance"
+        }
+        set ::driver($net) $instance
+        lappend ::outputs($instance) $net
+    } else {
+        lappend ::loads($net) [list $instance $pin]
+        lappend ::inputs($instance) $net
+    }
+}
+
+set text [read_text $netlist]
+regsub -all {/\*.*?\*/} $text {} text
+regsub -all {//[^\n]*} $text {} text
+set statements [split $text ";"]
+unset text
+set module_seen 0
+foreach statement $statements {
+    set statement [string trim $statement]
+    if {[regexp {^(.*?)\s*\mendmodule\M\s*$} $statement -> statement]} {
+        if {$statement eq ""} {
+            continue
+        }
+    }
+    if {$statement eq ""} {
+        continue
+    }
+    if {[regexp {^module\s} $statement]} {
+        if {$module_seen} {
+            fail "$netlist holds more than one module; give a flat netlist"
+        }
+        set module_seen 1
+        continue
+    }
+    if {[regexp {^(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s*)?(.*)$} $statement -> declaration msb lsb names]} {
+        foreach name [split $names ,] {
+            set name [string trim $name]
+            regexp {^\\(\S+)$} $name -> name
+            if {$msb ne ""} {
+                set ::net_range($name) [list $msb $lsb]
+            }
+            if {$declaration in {input output}} {
+                set port_kind($name) $declaration
+            }
+        }
+        continue
+    }
+    if {[regexp {^assign\s+(\S+)\s*=\s*(\S+)$} $statement -> left right]} {
+        set left [net_bits $left]
+        set right [net_bits $right]
+        if {[llength $left] != 1 || [llength $right] != 1} {
+            fail "unparsed assign '$statement'"
+        }
+        set instance "assign [lindex $left 0]"
+        set master($instance) assign
+        set kind($instance) buffer
+        connect $instance A input [lindex $right 0]
+        connect $instance Y output [lindex $left 0]
+        continue
+    }
+    if {![regexp {^([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$} $statement -> cell name body]} {
+        fail "unparsed statement '[string range $statement 0 80]'"
+    }
+    regexp {^\\(\S+)$} $name -> name
+    set model [model_of $cell]
+    if {![info exists is_model($model)]} {
+        fail "no model gives the pins of $cell ($name)"
+    }
+    set master($name) $cell
+    set kind($name) [kind_of $cell]
+    set pairs [regexp -all -inline {\.(\w+)\s*\(([^()]*)\)} $body]
+    regsub -all {\.(\w+)\s*\(([^()]*)\)} $body {} rest
+    if {[string trim $rest " \t\n,"] ne ""} {
+        fail "unparsed connections of $name: '[string range [string trim $rest] 0 80]'"
+    }
+    foreach {- pin expression} $pairs {
+        if {![info exists pin_direction($model,$pin)]} {
+            fail "$name: $cell has no pin $pin"
+        }
+        set bits [net_bits $expression]
+        lassign $pin_range($model,$pin) is_vector msb lsb
+        if {!$is_vector} {
+            if {[llength $bits] > 1} {
+                fail "$name: [llength $bits] nets on pin $pin"
+            }
+            foreach net $bits {
+                connect $name $pin $pin_direction($model,$pin) $net
+            }
+            continue
+        }
+        if {[llength $bits] != abs($msb - $lsb) + 1} {
+            fail "$name: [llength $bits] nets on the [expr {abs($msb - $lsb) + 1}] bits of $pin"
+        }
+        set bit $msb
+        set step [expr {$msb >= $lsb ? -1 : 1}]
+        foreach net $bits {
+            connect $name "$pin\[$bit\]" $pin_direction($model,$pin) $net
+            incr bit $step
+        }
+    }
+}
+unset statements
+foreach name [array names port_kind] {
+    if {[info exists net_range($name)]} {
+        set bits [net_bits "$name\[[join $net_range($name) :]\]"]
+    } else {
+        set bits [list $name]
+    }
+    foreach net $bits {
+        if {$port_kind($name) eq "input"} {
+            set driver($net) "port $name"
+        } else {
+            lappend loads($net) [list "port $name" $net]
+        }
+    }
+}
+puts "read [array size master] cells of $netlist"
+
+# BIST CONTROLLER NETS
+# Every register of the controller sits under u_bist. Its outputs, and whatever buffers
+# and inverters make of them, are BIST-controller nets. The collar select is the one
+# register named bist_active, whose nets form the select set.
+proc forward_through_buffers {nets} {
+    set found {}
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {[dict exists $found $net]} {
+            continue
+        }
+        dict set found $net 1
+        if {![info exists ::loads($net)]} {
+            continue
+        }
+        foreach load $::loads($net) {
+            set instance [lindex $load 0]
+            if {[info exists ::kind($instance)] && $::kind($instance) in {buffer inverter}} {
+                lappend nets {*}$::outputs($instance)
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+set select_flops {}
+set controller_outputs {}
+foreach instance [array names master] {
+    if {![string match u_bist.* $instance] || $kind($instance) ne "sequential"} {
+        continue
+    }
+    if {[info exists outputs($instance)]} {
+        lappend controller_outputs {*}$outputs($instance)
+    }
+    if {[string match u_bist.bist_active* $instance]} {
+        lappend select_flops $instance
+    }
+}
+if {[llength $select_flops] != 1} {
+    fail "[llength $select_flops] collar select registers u_bist.bist_active in the netlist"
+}
+set select_flop [lindex $select_flops 0]
+foreach net [forward_through_buffers $outputs($select_flop)] {
+    set is_select($net) 1
+}
+foreach net [forward_through_buffers $controller_outputs] {
+    set is_controller($net) 1
+}
+
+# LEVELS ON FUNCTIONAL PATHS
+# A functional path runs from a register, macro or input port outside the controller to a
+# macro pin. A BIST mux is recognised by its select: every cell other than a buffer or
+# inverter with an input on the select set is one mux level, whatever its function, so an
+# AO or OA cell that synthesis made of the collar mux and the gate ahead of it counts once.
+# Cells with inputs from other controller registers (busy, which drops functional writes)
+# are counted apart and reported, since their gating is functional. levels returns the
+# most levels on any functional path into a net, or -1 where none reaches it (a constant,
+# or a net of the controller alone).
+proc weight {instance measure} {
+    if {$::kind($instance) in {buffer inverter}} {
+        return 0
+    }
+    set select 0
+    set controller 0
+    foreach net $::inputs($instance) {
+        if {[info exists ::is_select($net)]} {
+            set select 1
+        } elseif {[info exists ::is_controller($net)]} {
+            set controller 1
+        }
+    }
+    if {$measure eq "select"} {
+        return $select
+    }
+    return [expr {$controller && !$select}]
+}
+
+proc levels {net measure} {
+    upvar #0 memo_$measure memo
+    if {[info exists memo($net)]} {
+        if {$memo($net) eq "open"} {
+            fail "combinational loop through net $net"
+        }
+        return $memo($net)
+    }
+    if {![info exists ::driver($net)]} {
+        lappend ::undriven $net
+        set memo($net) -1
+        return -1
+    }
+    set instance $::driver($net)
+    if {[string match "port *" $instance]} {
+        set memo($net) 0
+        return 0
+    }
+    switch -- $::kind($instance) {
+        sequential -
+        macro {
+            set memo($net) [expr {[string match u_bist.* $instance] ? -1 : 0}]
+            return $memo($net)
+        }
+        tie {
+            set memo($net) -1
+            return -1
+        }
+    }
+    set memo($net) open
+    set most -1
+    foreach input $::inputs($instance) {
+        set most [expr {max($most, [levels $input $measure])}]
+    }
+    if {$most >= 0} {
+        incr most [weight $instance $measure]
+    }
+    set memo($net) $most
+    return $most
+}
+
+# MACROS
+set macros [lsort [lmap instance [array names master] {
+    if {$kind($instance) ne "macro"} continue
+    set instance
+}]]
+if {[llength $macros] != $macro_count} {
+    fail "[llength $macros] macros in the netlist, not $macro_count"
+}
+set undriven {}
+set faults {}
+set report {}
+foreach macro $macros {
+    regsub {\.g_\w+\.u_sram\.u_macro$} $macro {} bank
+    set model [model_of $master($macro)]
+
+    # read data into the row register
+    lassign $pin_range($model,$read_pin) - msb lsb
+    set read_bits [expr {abs($msb - $lsb) + 1}]
+    set read_good 0
+    for {set bit $lsb} {$bit <= $msb} {incr bit} {
+        set pin "$read_pin\[$bit\]"
+        if {![info exists pin_net($macro,$pin)]} {
+            lappend faults "$bank: $pin is unconnected"
+            continue
+        }
+        set ends {}
+        set nets [list $pin_net($macro,$pin)]
+        set seen {}
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets net]
+            if {[dict exists $seen $net]} {
+                continue
+            }
+            dict set seen $net 1
+            if {![info exists loads($net)]} {
+                continue
+            }
+            foreach load $loads($net) {
+                lassign $load instance load_pin
+                if {[info exists kind($instance)] && $kind($instance) in {buffer inverter}} {
+                    lappend nets {*}$outputs($instance)
+                } else {
+                    lappend ends [list $instance $load_pin]
+                }
+            }
+        }
+        set row "$bank.row\[$bit\]"
+        if {[llength $ends] != 1} {
+            lappend faults "$bank: $pin reaches [llength $ends] pins through buffers: [lrange $ends 0 3]"
+            continue
+        }
+        lassign [lindex $ends 0] instance load_pin
+        set named [expr {[string equal -length [string length $row] $row $instance]
+                         && [string index $instance [string length $row]] in {"" "$"}}]
+        if {[string match "port *" $instance] || $kind($instance) ne "sequential" || $load_pin ne "D" || !$named} {
+            lappend faults "$bank: $pin reaches $instance/$load_pin, not the D pin of $row"
+            continue
+        }
+        incr read_good
+    }
+
+    # collar muxes ahead of the inputs
+    set count(pins) 0
+    set count(one) 0
+    set count(none) 0
+    set count(constant) 0
+    set count(over) 0
+    set most_controller 0
+    foreach name $input_pins {
+        lassign $pin_range($model,$name) is_vector msb lsb
+        set pins [list $name]
+        if {$is_vector} {
+            set pins {}
+            for {set bit $lsb} {$bit <= $msb} {incr bit} {
+                lappend pins "$name\[$bit\]"
+            }
+        }
+        foreach pin $pins {
+            incr count(pins)
+            if {![info exists pin_net($macro,$pin)]} {
+                lappend faults "$bank: $pin is unconnected"
+                continue
+            }
+            set net $pin_net($macro,$pin)
+            set select_levels [levels $net select]
+            set most_controller [expr {max($most_controller, [levels $net controller])}]
+            if {$select_levels < 0} {
+                incr count(constant)
+            } elseif {$select_levels == 0} {
+                incr count(none)
+            } elseif {$select_levels == 1} {
+                incr count(one)
+            } else {
+                incr count(over)
+                lappend faults "$bank: $select_levels BIST mux levels ahead of $pin"
+            }
+        }
+    }
+    lappend report [format "%-26s %-18s %5s %5d %5d %5d %5d %5d %5d" $bank $master($macro) \
+        "$read_good/$read_bits" $count(pins) $count(one) $count(none) $count(constant) $count(over) $most_controller]
+}
+
+# REPORT
+# Per macro: read data bits that reach their row register through buffers alone; input
+# pins with one mux level, with none on a functional path, with no functional path
+# (constant or controller only), and with more than one; the most other controller gates
+# on one functional path.
+puts [format "%-26s %-18s %5s %5s %5s %5s %5s %5s %5s" bank macro read inputs one none const over gates]
+foreach line $report {
+    puts $line
+}
+foreach net [lsort -unique $undriven] {
+    lappend faults "net $net in a macro pin's cone has no driver"
+}
+foreach fault $faults {
+    puts "fault: $fault"
+}
+if {[llength $faults] > 0} {
+    fail "[llength $faults] faults in $netlist"
+}
+puts "BIST PATHS PASS: $macro_count macros, read data straight into the row registers, at most one BIST mux ahead of every input pin"

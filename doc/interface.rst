@@ -597,6 +597,12 @@ Rename
   mapping itself is freed.
 - Each mapping of a register is freed exactly once through ``rt_free_``, and a
   register comes back to the free list only on a free answered keep 0.
+- Rename never presents a store whose data register has no live mapping, that
+  is, from the register's last free until it is allocated again. The unit
+  invalidates only stores in P1 to P4 at a free, so a store presented in the
+  free's own F1 cycle would escape it and could be bypassed onto a register
+  that has gone back to the free list (found by the pipeline model, see
+  Protocol models).
 
 Load-store unit
 ---------------

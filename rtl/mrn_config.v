@@ -112,8 +112,10 @@ module mrn_config (
             cfg_rsp_valid <= 1'b0;
     end
 
+    // The response word keeps its last value through reset, as no response comes from a
+    // request whose execute cycle falls in reset.
     always @(posedge clk) begin
-        if (request_valid) begin
+        if (rst_n & request_valid) begin
             response_value <= value;
             response_error <= error;
         end

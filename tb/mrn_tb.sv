@@ -2392,11 +2392,30 @@ module mrn_tb;
 
     task automatic test_reset_random();
         int prior;
+        logic [31:0] response;
         prior = errors;
         for (int offset = 0; offset < 6; offset++)
             reset_in_transfer(offset, 4);
         wait_ready();
         case_ok("reset_in_transfer", prior);
+
+        // reset_in_execute: a request whose execute cycle is the first reset cycle gives no
+        // response, and the data keeps showing the last response
+        prior = errors;
+        cfg_write(8'h00, 16'h0003);
+        cfg_req_valid = 1'b1;
+        cfg_req_data = {1'b0, 7'b0, 8'h05, 16'h0};
+        step();
+        rst_n = 1'b0;
+        for (int i = 0; i < 4; i++) begin
+            step();
+            expect_true(cfg_rsp_valid === 1'b0 && cfg_rsp_data === 32'h3, $sformatf("reset cycle %0d after a request: response valid %b data %h, last response 3", i + 2, cfg_rsp_valid, cfg_rsp_data));
+        end
+        rst_n = 1'b1;
+        steps(2);
+        expect_true(cfg_rsp_valid === 1'b0 && cfg_rsp_data === 32'h3, "response data changed by a request that reset cut off");
+        wait_ready();
+        case_ok("reset_in_execute", prior);
         prior = errors;
         for (int n = 0; n < 3; n++) begin
             core_start();

@@ -9,22 +9,35 @@ if {![file isfile $path]} {
     puts stderr "check_slvt: $path is missing"
     exit 2
 }
-set channel [open $path]
-set text [read $channel]
-close $channel
-
 # CELL MASTERS
-# A DEF lists its cells under COMPONENTS, a netlist as one instance statement each.
+# A DEF lists its cells under COMPONENTS, a netlist as one instance statement each. A
+# routed DEF runs to hundreds of megabytes, so it is read line by line.
 set masters {}
 if {[string match *.def $path]} {
-    if {![regexp {\nCOMPONENTS\s+\d+\s*;(.*?)\nEND COMPONENTS} $text -> components]} {
-        puts stderr "check_slvt: $path has no COMPONENTS section"
+    set channel [open $path]
+    set section none
+    while {[gets $channel line] >= 0} {
+        if {$section eq "none" && [regexp {^COMPONENTS\s+\d+\s*;} $line]} {
+            set section components
+        } elseif {$section eq "components"} {
+            if {[string match "END COMPONENTS*" $line]} {
+                set section done
+                break
+            }
+            if {[regexp {^\s*-\s+\S+\s+(\S+)} $line -> master]} {
+                lappend masters $master
+            }
+        }
+    }
+    close $channel
+    if {$section ne "done"} {
+        puts stderr "check_slvt: $path has no complete COMPONENTS section"
         exit 2
     }
-    foreach {- master} [regexp -all -inline {\n\s*-\s+\S+\s+(\S+)} $components] {
-        lappend masters $master
-    }
 } else {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
     set keywords {module endmodule input output inout wire reg assign supply0 supply1 tri}
     set modules [lmap {- name} [regexp -all -inline -line {^\s*module\s+(\S+?)\s*[(;#]} $text] { set name }]
     foreach {- master} [regexp -all -inline -line {^\s*([A-Za-z_]\w*)\s+(?:#\s*\(.*\)\s*)?\\?\S+\s*\(} $text] {

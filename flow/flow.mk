@@ -49,17 +49,21 @@ $(eval $(call flow_stage,repair,clock))
 $(eval $(call flow_stage,groute,repair))
 $(eval $(call flow_stage,droute,groute))
 $(eval $(call flow_stage,fill,droute))
-$(eval $(call flow_stage,finish,fill))
+$(eval $(call flow_stage,final,fill))
+
+# The last stage is also called by the step's name.
+.PHONY: finish
+finish: final
 
 # GDS
 # The kit's cell layouts are merged into the final DEF by KLayout.
-$(FLOW_DIR)/finish/$(FLOW_DESIGN).gds: $(FLOW_DIR)/finish/$(FLOW_DESIGN).odb flow/lib/gds.py
-	klayout -zz -rd design_def=$(FLOW_DIR)/finish/$(FLOW_DESIGN).def \
+$(FLOW_DIR)/final/$(FLOW_DESIGN).gds: $(FLOW_DIR)/final/$(FLOW_DESIGN).odb flow/lib/gds.py
+	klayout -zz -rd design_def=$(FLOW_DIR)/final/$(FLOW_DESIGN).def \
 	    -rd lefs=$(subst $(space),$(comma),$(FLOW_LEFS)) -rd cells=$(subst $(space),$(comma),$(FLOW_CELL_GDS)) \
-	    -rd tech=$(FLOW_KIT)/KLayout/asap7.lyt -rd out=$@ -r flow/lib/gds.py > $(FLOW_DIR)/finish/gds.log 2>&1
+	    -rd tech=$(FLOW_KIT)/KLayout/asap7.lyt -rd out=$@ -r flow/lib/gds.py > $(FLOW_DIR)/final/gds.log 2>&1
 
 .PHONY: gds
-gds: $(FLOW_DIR)/finish/$(FLOW_DESIGN).gds
+gds: $(FLOW_DIR)/final/$(FLOW_DESIGN).gds
 
 # CHECKS AND PICTURE
 # The floorplan check is seen to fail on a copy of the placed DEF with one store table turned.
@@ -72,8 +76,11 @@ check_floorplan_bad: $(FLOW_DIR)/place/$(FLOW_DESIGN).odb
 	! CHECK_DEF=$(FLOW_DIR)/place/turned.def $(PNR) -log $(FLOW_DIR)/place/check_floorplan_bad.txt scripts/check_floorplan.tcl > /dev/null
 	grep -q "faces R0, not MY" $(FLOW_DIR)/place/check_floorplan_bad.txt
 
-picture: $(FLOW_DIR)/place/$(FLOW_DESIGN).odb
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1
+PICTURE_STAGE ?= final
+export PICTURE_STAGE
+
+picture: $(FLOW_DIR)/$(PICTURE_STAGE)/$(FLOW_DESIGN).odb
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(FLOW_DIR)/$(PICTURE_STAGE)/picture.log 2>&1
 
 .PHONY: FORCE
 FORCE:

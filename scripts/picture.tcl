@@ -11,9 +11,14 @@ foreach macro {fakeregfile_128x64 fakeregfile_32x46} {
 }
 read_def $dir/mrn.def
 
-# The supply straps cover most of the die, so the picture leaves them out.
+# The supply straps cover most of the die, so the picture leaves them out. Before routing
+# the nets are flight lines, which hide the cells, so they are left out as well.
+set hidden {Nets/Power Nets/Ground Layers/M9 Layers/V8 Layers/M8}
+if {$stage ni {droute fill final}} {
+    lappend hidden Nets/Signal Nets/Clock
+}
 set options {}
-foreach option {Nets/Power Nets/Ground Nets/Signal Nets/Clock Layers/M9 Layers/V8 Layers/M8} {
+foreach option $hidden {
     lappend options -display_option [list $option false]
 }
 save_image -resolution 0.1 {*}$options $dir/mrn.png

@@ -84,6 +84,34 @@ proc cell_area {insts} {
     return $area
 }
 
+# Width of a macro's pin-side channel from its pin counts
+proc channel_width {master} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL" || [string match *clk [$mterm getName]]} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            incr inputs
+        } else {
+            incr outputs
+        }
+    }
+    set buffer [cell_area_of BUFx2_ASAP7_75t_R]
+    set mux [cell_area_of AO22x1_ASAP7_75t_R]
+    set flop [cell_area_of SDFHx1_ASAP7_75t_R]
+    set area [expr {$inputs * ($mux + $::hold_buffers_per_pin * $buffer) + $outputs * $flop}]
+    set width [expr {$area / ([microns [$master getHeight]] * $::channel_fill)}]
+    flow_note "[$master getName]: $inputs inputs, $outputs outputs, channel [format %.2f $width] um"
+    return $width
+}
+
+proc cell_area_of {name} {
+    set master [[ord::get_db] findMaster $name]
+    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
 proc stage_dir {stage} {
     return $::build/$stage
 }
@@ -248,7 +276,104 @@ proc report_stage {stage} {
     }
     puts $summary "instances $cells"
     puts $summary "utilization_pct [format %.2f [expr {100.0 * $area / $core_area}]]"
+    if {[info exists ::clock_figures]} {
+        dict for {corner figures} $::clock_figures {
+            lassign $figures mean skew port_offset beyond
+            puts $summary "clock_mean_arrival_${corner}_ps [format %.1f $mean]"
+            puts $summary "clock_skew_${corner}_ps [format %.1f $skew]"
+            puts $summary "port_register_offset_${corner}_ps [format %.1f $port_offset]"
+        }
+    }
     close $summary
     run_hook ${stage}_report
     flow_note "summary of $stage:\n[exec cat $dir/summary.txt]"
+}
+
+# CLOCK ARRIVALS
+# Arrival of the rising clock at each pin, midway between early and late, as the port
+# budgets count it.
+proc clock_arrivals {corner pins} {
+    set found {}
+    foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        if {[regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+            dict set found [get_full_name $pin] [expr {($early + $late) / 2.0}]
+        }
+    }
+    return $found
+}
+
+proc spread {arrivals} {
+    set values [lsort -real [dict values $arrivals]]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [list [llength $values] [lindex $values 0] $mean [lindex $values end]]
+}
+
+# Registers are the free running and gated flops, without macros and clock gates. Port
+# registers take an input port straight or drive an output port.
+proc report_clock_arrivals {file} {
+    set registers {}
+    set macros {}
+    foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+        set inst [$pin instance]
+        if {![get_property $inst is_macro] && ![string match ICG* [get_property [get_property $inst liberty_cell] name]]} {
+            lappend registers $pin
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {rclk wclk}} {
+                    lappend macros [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+        }
+    }
+    set ports {}
+    foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+        if {$clock_pin ne "" && [lsearch -exact $registers [lindex $clock_pin 0]] >= 0} {
+            dict set ports [get_full_name $clock_pin] 1
+        }
+    }
+    set out [open $file w]
+    set worst_slew 0.0
+    foreach pin [concat $registers $macros] {
+        set slew [get_property $pin slew_max_rise]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_slew_pin [get_full_name $pin]
+        }
+    }
+    puts $out "clock pin slew, worst corner: [format %.1f $worst_slew] ps at $worst_slew_pin"
+    foreach corner $::corners {
+        set register_times [clock_arrivals $corner $registers]
+        set macro_times [clock_arrivals $corner $macros]
+        lassign [spread $register_times] count earliest mean latest
+        puts $out "\ncorner $corner"
+        puts $out [format "  registers    %5d  insertion %.1f to %.1f ps, mean %.1f, skew %.1f" $count $earliest $latest $mean [expr {$latest - $earliest}]]
+        set skew [expr {$latest - $earliest}]
+        lassign [spread $macro_times] count earliest macro_mean latest
+        puts $out [format "  macro pins   %5d  insertion %.1f to %.1f ps, %+.1f to %+.1f from the register mean" $count $earliest $latest [expr {$earliest - $mean}] [expr {$latest - $mean}]]
+        set offsets {}
+        foreach pin [dict keys $ports] {
+            lappend offsets [list $pin [expr {[dict get $register_times $pin] - $mean}]]
+        }
+        set offsets [lsort -real -decreasing -index 1 [lmap item $offsets { list [lindex $item 0] [expr {abs([lindex $item 1])}] [lindex $item 1] }]]
+        set beyond 0
+        foreach item $offsets {
+            if {[lindex $item 1] > 30.0} {
+                incr beyond
+            }
+        }
+        puts $out [format "  port registers %3d  worst %.1f ps from the mean, %d beyond 30 ps" [llength $offsets] [lindex $offsets 0 1] $beyond]
+        foreach item [lrange $offsets 0 4] {
+            puts $out [format "    %+.1f  %s" [lindex $item 2] [lindex $item 0]]
+        }
+        dict set ::clock_figures $corner [list $mean $skew [lindex $offsets 0 1] $beyond]
+    }
+    close $out
 }

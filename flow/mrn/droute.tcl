@@ -7,6 +7,23 @@ global_route
 lassign [split $signal_layers -] bottom top
 detailed_route -output_drc [stage_dir droute]/violations.rpt -bottom_routing_layer $bottom -top_routing_layer $top
 
+# ANTENNAS
+# The kit's technology has no antenna rules, so the check finds nothing unless it changes.
+set antennas [check_antennas -report_file [stage_dir droute]/antennas.txt]
+if {$antennas > 0} {
+    repair_antennas
+    detailed_route -output_drc [stage_dir droute]/violations.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+    set antennas [check_antennas -report_file [stage_dir droute]/antennas.txt]
+}
+
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_stage droute
+tee -variable check {detailed_route -check_only}
+if {![regexp {Number of violations = (\d+)} $check -> violations]} {
+    flow_error "the router's check gave no count of violations"
+}
+set summary [open [stage_dir droute]/summary.txt a]
+puts $summary "router_violations $violations"
+puts $summary "antenna_violations $antennas"
+close $summary
 save_stage droute {odb def}

@@ -56,33 +56,6 @@ set narrow_width [microns [$narrow_master getWidth]]
 # Each macro input takes one collar mux and up to five hold buffers, each output one row
 # register. For a 128x64 that is 144 inputs and 64 flops along 33.6 um, about 5 um at 60%
 # fill; for a 32x46 104 inputs and 46 flops along 16.8 um, about 7 um.
-proc channel_width {master} {
-    set inputs 0
-    set outputs 0
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL" || [string match *clk [$mterm getName]]} {
-            continue
-        }
-        if {[$mterm getIoType] eq "INPUT"} {
-            incr inputs
-        } else {
-            incr outputs
-        }
-    }
-    set buffer [cell_area_of BUFx2_ASAP7_75t_R]
-    set mux [cell_area_of AO22x1_ASAP7_75t_R]
-    set flop [cell_area_of SDFHx1_ASAP7_75t_R]
-    set area [expr {$inputs * ($mux + $::hold_buffers_per_pin * $buffer) + $outputs * $flop}]
-    set width [expr {$area / ([microns [$master getHeight]] * $::channel_fill)}]
-    flow_note "[$master getName]: $inputs inputs, $outputs outputs, channel [format %.2f $width] um"
-    return $width
-}
-
-proc cell_area_of {name} {
-    set master [[ord::get_db] findMaster $name]
-    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-
 set wide_channel [snap [channel_width $wide_master] $site_width]
 set narrow_channel [snap [channel_width $narrow_master] $site_width]
 
@@ -145,6 +118,48 @@ proc on_pin_tracks {master y} {
         incr y $row
     }
     flow_error "no row puts the pins of [$master getName] on the M4 tracks"
+}
+
+# Each column starts on a site at which an M5 track runs just outside its pins, so that the
+# via from M5 into a pin has its M4 landing outside the macro. With the track on the pin,
+# the landing met the supply bar 24 nm inside, and the router found no way into column A.
+proc on_access_track {master x orientation} {
+    set block [ord::get_db_block]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+    lassign [$grid getGridPatternX 0] origin count step
+    set pin_edge ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "M4"} {
+                    set pin_edge [$box xMin]
+                }
+            }
+        }
+        break
+    }
+    if {$pin_edge eq ""} {
+        flow_error "[$master getName] has no signal pin on M4"
+    }
+    set site [dbu $::site_width]
+    set x [dbu $x]
+    for {set tries 0} {$tries < 100} {incr tries} {
+        if {$orientation eq "MY"} {
+            set outside [expr {$x + [$master getWidth] - $pin_edge}]
+            set gap [expr {($origin - $outside) % $step}]
+        } else {
+            set outside [expr {$x + $pin_edge}]
+            set gap [expr {($outside - $origin) % $step}]
+        }
+        if {$gap > 0 && $gap <= [dbu 0.012]} {
+            return [microns $x]
+        }
+        incr x $site
+    }
+    flow_error "no site puts an M5 track beside the pins of [$master getName]"
 }
 
 proc place_stack {banks x orientation} {
@@ -210,10 +225,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set free [expr {$core_width - $fixed}]
     set west_band [snap [expr {$free * $west_logic / $band_logic}] $site_width]
     set training_band [snap [expr {$free * $training_logic / $band_logic}] $site_width]
-    set column_a [expr {$core_x + $west_band}]
-    set column_b [snap [expr {$column_a + $wide_width + $wide_channel}] $site_width]
-    set record_column [snap [expr {$column_b + $wide_width + $training_band + $narrow_channel}] $site_width]
-    set store_column [snap [expr {$record_column + $narrow_width + $back_gap}] $site_width]
+    set column_a [on_access_track $wide_master [expr {$core_x + $west_band}] R0]
+    set column_b [on_access_track $wide_master [snap [expr {$column_a + $wide_width + $wide_channel}] $site_width] R0]
+    set record_column [on_access_track $narrow_master [snap [expr {$column_b + $wide_width + $training_band + $narrow_channel}] $site_width] R0]
+    set store_column [on_access_track $narrow_master [snap [expr {$record_column + $narrow_width + $back_gap}] $site_width] MY]
 
     # Predictor banks 0..3 in column A, 4..7 in column B, bank 0 and 4 to the north.
     set column_span [place_stack [lrange $predictor_banks 0 3] $column_a R0]

@@ -2,7 +2,7 @@ source flow/mrn/setup.tcl
 load_design groute
 
 # GLOBAL ROUTE
-global_route -congestion_report_file [stage_dir groute]/congestion.rpt
+tee -variable routing [list global_route -verbose -congestion_report_file [stage_dir groute]/congestion.rpt]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 0
@@ -12,4 +12,12 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 report_stage groute
+# The router's usage table ends with the total overflow of all layers.
+set summary [open [stage_dir groute]/summary.txt a]
+if {[regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)} $routing -> overflow]} {
+    puts $summary "overflow $overflow"
+} else {
+    puts $summary "overflow not reported"
+}
+close $summary
 save_stage groute

@@ -44,7 +44,7 @@ set design mrn
 set netlist $::env(FLOW_NETLIST)
 set sdc_file $::env(FLOW_SDC)
 set build $::env(FLOW_DIR)
-set stages {floorplan swap gplace stitch place clock repair groute droute fill finish}
+set stages {floorplan swap gplace stitch place clock repair groute droute fill final}
 
 # CELLS
 # The platform bars the x1p and xp sizes. New cells come from RVT and LVT only, so that
@@ -68,11 +68,19 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # POWER GRID
+# M8 straps fill the gap between two rails less the spacing to the rails' via landings.
+# M9 straps stay under 1 um, whose wide-metal spacing is 1 um, and stand 0.52 um apart.
 set rail_width 0.018
-set strap_width_m8 0.064
-set strap_pitch_m8 10.8
-set strap_width_m9 0.6
-set strap_pitch_m9 2.7
+set strap_width_m8 0.15
+set strap_width_m9 0.98
+set strap_pitch_m9 3.0
+
+# BUMPS AND POWER
+# Each supply has a bump every 50 um on M9, with pads of 16 um.
+set bump_pitch 50.0
+set bump_pad 16.0
+set supply_volts 0.63
+set macro_power {fakeregfile_128x64 1.6e-3 fakeregfile_32x46 0.7e-3}
 
 # ROUTING
 set signal_layers M2-M7
@@ -91,10 +99,11 @@ set scan_enable_fanout 24
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 30
+set clock_macro_buffer BUFx12_ASAP7_75t_R
 
 # TIMING REPAIR
 set setup_margin 10
-set hold_margin 10
+set hold_margin 15
 
 # FILL
 # Each threshold voltage has fillers of its own implant.

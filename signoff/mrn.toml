@@ -1,4 +1,4 @@
-include = "signoff/mrn.limits.toml"
+include = ["signoff/mrn.limits.toml", "signoff/mrn.power.toml"]
 design = "design.json"
 
 [files]

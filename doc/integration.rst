@@ -16,21 +16,21 @@ edges on M4. Positions are in die coordinates from the south-west corner.
 =====================  ======  ============================  ======================================
 neighbour              edge    ports                         place on the edge
 =====================  ======  ============================  ======================================
-rename                 west    ``rn_*``                      inputs south of ``clk``, outputs north
-clock                  west    ``clk``                       middle of the edge
-load-store unit        east    ``ls_*``                      along the whole edge
-retire                 south   ``rt_*``                      west of x = 30 um
-configuration          north   ``cfg_*``                     west of x = 30 um
-reset and scan enable  north   ``rst_n``, ``scan_en``        beside ``cfg_req_ready``
-load-data bus in       north   ``ldb_in_*``                  x = 30 to 70 um
-load-data bus out      south   ``ldb_out_*``                 x = 30 to 70 um
-scan                   north   ``scan_in``                   east of x = 70 um
-scan                   south   ``scan_out``                  east of x = 70 um
+rename                 west    ``rn_*``                      beside the predictor column
+clock and reset        west    ``clk``, ``rst_n``            middle of the edge
+load-store unit        east    ``ls_*``                      beside the store tables
+retire                 south   ``rt_*``                      west of the bus window
+configuration          north   ``cfg_*``                     west of the bus window
+load-data bus in       north   ``ldb_in_*``                  bus window
+load-data bus out      south   ``ldb_out_*``                 bus window, same x as the input
+scan                   north   ``scan_en``, ``scan_in``      east of the bus window
+scan                   south   ``scan_out``                  east of the bus window
 =====================  ======  ============================  ======================================
 
-``rst_n`` sits beside ``cfg_req_ready`` because that output is the AND of its
-register with ``rst_n``, a path from pin to pin within one cycle. The chip must
-deliver ``rst_n`` within its budget.
+The bus window is x = 30 to 70 um of the plan's 92 um die, scaled with the die's
+width. On the trial outline the bus pins lie at x = 46.5 to 74.1 um. ``rst_n``
+enters beside ``clk`` because it reaches every state flop within one cycle. Its
+path to ``cfg_req_ready`` still meets the budgets.
 
 The load-data bus enters and leaves at the same x range, so the chip routes it
 straight through. A beat presented at the north edge in cycle t leaves at the
@@ -39,12 +39,11 @@ south edge in t+2.
 Pin order
 =========
 
-Along each edge the bits of a bus are in ascending order, counted from the
-die's south-west corner: northward on the west and east edges, eastward on the
-north and south edges. A bus is kept together, and the lanes of a field follow
-its flattened bit order. The flow decides the order of the groups inside each
-range above, and the exact order of every pin is listed from the placed DEF
-with the hand-off.
+Along each edge the bits of a bus are together and in ascending order,
+counted from the die's south-west corner: northward on the west and east edges,
+eastward on the north and south edges. The load-data bus leaves the south edge
+at the same x, bit for bit, as it enters the north edge. The pin order
+(generated from the routed DEF) lists every pin with its layer and place.
 
 Budgets
 =======

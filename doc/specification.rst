@@ -282,7 +282,7 @@ utilization (cells, taps and macros over the core). Data flows from west
 
 ::
 
-    north: cfg_ pins, rst_n, scan_en | ldb_in pins (x 30..70) | scan_in
+    north: cfg_ pins | ldb_in pins (x 30..70, scaled) | scan_en, scan_in
    +--------------------------------------------------------------------+
    | config, BIST controller         | bus stage 1                      |
    |------+--+----+--+----+-------+--+------+------+------+--+----------|
@@ -296,7 +296,7 @@ utilization (cells, taps and macros over the core). Data flows from west
    | tracker frees F0..F2            | bus stage 2                      |
    +--------------------------------------------------------------------+
     south: rt_ pins | ldb_out pins (x 30..70) | scan_out
-    west edge: rn_ pins and clk        east edge: ls_ pins
+    west edge: rn_ pins, clk, rst_n    east edge: ls_ pins
 
 Outline
 -------
@@ -404,10 +404,11 @@ bus (``ldb_``)      551 ps              pin to stage 1, stage 2 to pin
 
 ``cfg_req_ready`` is the one output with a combinational term, the AND of its
 register with ``rst_n``, so that no request is accepted in the first reset
-cycle. That path from the ``rst_n`` pin has 1,141 - 420 - 470 = 251 ps, so
-``rst_n`` enters at the north edge beside ``cfg_req_ready``. The ``rst_n`` net
-also fans out to every state flop within one cycle and gets its own buffer
-tree.
+cycle. That path from the ``rst_n`` pin has 1,141 - 420 - 470 = 251 ps. The
+``rst_n`` net also fans out to every state flop within one cycle, so it enters
+beside ``clk`` at the middle of the west edge, nearest the registers' centre,
+and gets its own buffer tree. The path to ``cfg_req_ready`` on the north edge
+still meets its budget there (runs/).
 
 A minimum input delay of 0 costs only clock skew and hold time at the port
 registers, because the budgets count from the mean arrival.

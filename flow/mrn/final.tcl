@@ -67,7 +67,7 @@ close $toml
 
 # IR DROP
 # An estimate at the slow corner, with the default switching activity and the macros' power
-# of the specification, since their views carry none.
+# of the specification in place of the clock-pin power that their placeholder views state.
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $macro_power $master]} {

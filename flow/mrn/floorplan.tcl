@@ -273,6 +273,18 @@ set_io_pin_constraint -pin_names [ports_by_name ldb_in*] -region top:[edge_span 
 set_io_pin_constraint -pin_names [ports_by_name ldb_out*] -region bottom:[edge_span $bus_from $bus_to]
 set_io_pin_constraint -pin_names [concat [ports_by_name scan_in*] [ports_by_name scan_en]] -region top:[edge_span [expr {$bus_to + 0.02}] 0.98]
 set_io_pin_constraint -pin_names [ports_by_name scan_out*] -region bottom:[edge_span [expr {$bus_to + 0.02}] 0.98]
+# Each bus keeps its bits together and in ascending order along its edge, so that a
+# neighbour's wiring needs no crossing and the load-data bus leaves the south edge in the
+# same order as it enters the north edge.
+set buses [dict create]
+foreach port [ports_by_name {*\[*\]}] {
+    regexp {^(.*)\[(\d+)\]$} $port -> bus bit
+    dict lappend buses $bus $bit
+}
+dict for {bus bits} $buses {
+    set ordered [lmap bit [lsort -integer $bits] { format {%s[%d]} $bus $bit }]
+    set_io_pin_constraint -pin_names $ordered -group -order
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -exclude left:[format %.2f [expr {$middle - 3.0}]]-[format %.2f [expr {$middle + 2.0}]]
 

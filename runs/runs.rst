@@ -1,0 +1,102 @@
+Runs
+====
+
+Setup WNS and TNS are at SS, hold at FF, in ps; overflow is that of global routing (at
+placement, the share of the die asking for over 100% in a trial route). The area column is
+utilization (cells, taps and macros over the core) unless it says otherwise. Records of the
+runs that decided something are beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 12 10 8 6 7 12 12 12 22
+
+   * - run
+     - commit
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth-24..48
+     - ``355fe23``, ``6e4b067``
+     - synthesis
+     - +1 to +8 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - 7,699 to 8,774 um2
+     - synthesis_tracker_depth.rst
+   * - place-48
+     - ``6e4b067``, ``704e04e``
+     - placement
+     - +39.2
+     - 0
+     - +4.2
+     - 3% of die
+     - --
+     - 57.35%
+     - placement.rst
+   * - bist-mux
+     - ``804c1cc``
+     - synthesis
+     - +1 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - 9,106 um2
+     - bist_collar_muxes.rst
+   * - layout-5
+     - before ``be6b143``
+     - detailed route
+     - +34.7
+     - 0
+     - +10.2
+     - 0
+     - 45,572 router
+     - 58.67%
+     - layout_first_pass.rst
+   * - layout-9
+     - before ``be6b143``
+     - detailed route
+     - -53.4
+     - --
+     - --
+     - 0
+     - 1,802 router
+     - --
+     - layout_first_pass.rst
+   * - layout-13
+     - ``be6b143``
+     - final, GDS
+     - +23.5
+     - 0
+     - +11.5
+     - 0
+     - 0 router
+     - 59.19%
+     - layout_first_pass.rst
+   * - full1
+     - ``5238827``
+     - whole sign-off
+     - +29.5
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 59.19%
+     - signoff_first_run.rst
+   * - pins-ordered
+     - ``7895740``
+     - final, GDS
+     - +26.5
+     - 0
+     - +4.4
+     - 0
+     - 0 router
+     - 58.68%
+     - signoff_second_run.rst

@@ -100,3 +100,23 @@ runs that decided something are beside this table.
      - 0 router
      - 58.68%
      - signoff_second_run.rst
+   * - full2
+     - ``7895740``
+     - whole sign-off
+     - --
+     - --
+     - -4.3
+     - 0
+     - 0
+     - 58.68%
+     - signoff_second_run.rst
+   * - full3
+     - ``f62e225``
+     - whole sign-off
+     - +38.8
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 58.73%
+     - signoff_second_run.rst

@@ -127,7 +127,9 @@ and a directed case prints ``CASE name ok``. Results are in runs/, not here.
      - P4 keeps ring read, bypass and the remap decision against a registered
        headroom of 8 free entries. The tracker's match, allocation and count
        update move to P5, and F1 frees check the P5 group's tags.
-     - Placed timing at SS (runs/). ``+test=tracker``: ``room_8``,
+     - Placed and routed timing at SS (Placement and the sign-off runs in
+       runs/: the P5/F1 update is the worst path, +29.0 ps placed, and P4
+       does not appear among the worst paths). ``+test=tracker``: ``room_8``,
        ``room_7``, ``free_after_p4`` (a free of the tag in each of the two
        cycles after P4).
    * - DR-11
@@ -139,9 +141,10 @@ and a directed case prints ``CASE name ok``. Results are in runs/, not here.
        counts (about 5 um and 7 um). Write data and mask are broadcast, so
        their hold buffers sit on shared trunks. Hold fixes go on the write and
        BIST paths, which have setup slack.
-     - Placed timing at SS (runs/), with P1 to column B's address pins.
-       Buffers per macro and channel density after the tree and hold repair
-       (runs/).
+     - Placed timing at SS, with P1 to column B's address pins at +371 ps
+       (Placement in runs/). Hold buffers per macro and channel density after
+       the tree and hold repair: 0 to 5 a predictor bank, 5 to 85 a 32x46,
+       densest channel 80.8% (First layout pass in runs/).
    * - DR-12
      - budgets
      - low
@@ -149,7 +152,8 @@ and a directed case prints ``CASE name ok``. Results are in runs/, not here.
        on each of about 1,074 input bits.
      - No change. The budgets count from the mean clock arrival, so a minimum
        delay of 0 costs only skew and hold time at the port registers.
-     - Placed timing at FF (runs/), with the hold buffers on input nets.
+     - Routed timing at FF: 1,632 hold buffers behind about 1,074 input
+       bits, about 1.5 a bit (First layout pass in runs/).
    * - SR-1
      - operation
      - high

@@ -39,13 +39,14 @@ name               value      meaning
 ``TAG_W``          9          physical register tag
 ``SSN_W``          8          store sequence number (SSN)
 ``RID_W``          10         record id, 3 generation and 7 index bits
-``TRACKER_DEPTH``  32         tracker entries, accepted range 24 to 48
+``TRACKER_DEPTH``  48         tracker entries, accepted range 24 to 48
 =================  =========  ==============================================
 
 ``TRACKER_DEPTH`` moves area most and sets renaming coverage, not throughput.
-We plan 32. After the first synthesis it is set within 24 to 48 so that the
-block comes nearest 48,000 cells, and the run record in runs/ gives the cell
-count and the value chosen.
+The plan was 32, to be set within 24 to 48 after the first synthesis so that
+the block comes nearest 48,000 cells. Trial synthesis gave 34,005 cells at 24
+and 42,301 at 48, so the depth is 48, the deepest accepted (runs/, trial
+synthesis and the tracker depth).
 
 Units and pipelines
 ===================

@@ -52,3 +52,23 @@ output unknown after reset on the RTL and the placed netlist, one BIST mux ahead
 macro input pin and none after the read data, SLVT 0% of 55,974 cells, and the floorplan
 targets (2:1 outline, 51.89% at the trial outline, orientations, pin sides, chains, layers).
 Each of these checks was also seen to fail on its generated bad input in that run.
+
+Clock tree of the final layout
+------------------------------
+
+The flow's final stage reports the tree from its own extraction (``clock.txt`` of the
+stage), on the layout of ``full3``::
+
+    corner slow
+      registers     5694  insertion 279.8 to 335.6 ps, mean 289.1, skew 55.8
+      macro pins      36  insertion 320.5 to 335.6 ps, +31.4 to +46.6 from the register mean
+      port registers 1793  worst 27.0 ps from the mean, 0 beyond 30 ps
+    corner fast
+      registers     5694  insertion 142.4 to 172.5 ps, mean 149.7, skew 30.1
+      macro pins      36  insertion 164.2 to 173.1 ps, +14.5 to +23.4 from the register mean
+      port registers 1793  worst 11.1 ps from the mean, 0 beyond 30 ps
+
+The macros are clocked 31 to 47 ps after the register mean at SS, which is setup margin for
+the read paths and costs hold on the macros' inputs, where the repair puts its buffers. The
+SDC sets no clock-path slew limit, so no own slew check is needed; sign-off's clock-pin slew
+at TT is 32.7 ps against its 60 ps limit.

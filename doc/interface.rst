@@ -304,8 +304,8 @@ same cycle carries the candidate tag.
 ``rn_pred_tag`` is the candidate tag when remapped, else 0. ``rn_pred_ssn`` is s
 when hit, else 0.
 
-Tracker room is 1 in a cycle when at least 8 entries are free in the tracker
-state that the cycle starts with. A group takes at most 4 entries, so this
+Tracker room is 1 in a cycle when at least 8 of the tracker's 48 entries
+(``TRACKER_DEPTH``) are free in the tracker state that the cycle starts with. A group takes at most 4 entries, so this
 covers the group in P5 and the one in P4.
 
 Ring

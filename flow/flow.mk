@@ -51,6 +51,11 @@ $(eval $(call flow_stage,droute,groute))
 $(eval $(call flow_stage,fill,droute))
 $(eval $(call flow_stage,final,fill))
 
+# ECO
+# A scripted change of the routed block, on the final database and its parasitics.
+$(eval $(call flow_stage,eco,final,$(FLOW_DIR)/final/$(FLOW_DESIGN).spef))
+$(FLOW_DIR)/final/$(FLOW_DESIGN).spef: $(FLOW_DIR)/final/$(FLOW_DESIGN).odb ;
+
 # The last stage is also called by the step's name.
 .PHONY: finish
 finish: final

@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 -include model/model.mk
+include eco/eco.mk
 include scripts/checks.mk
 
 # FUNCTION

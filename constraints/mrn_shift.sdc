@@ -8,8 +8,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROLS
-# Scan shift holds every scan flop on its scan input and every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its own change, the shift paths and the capture paths
+# are all timed against this clock and the port budget below.
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -26,12 +26,20 @@ function:
 
 # WHOLE SIGN-OFF
 # Rebuilds every stage whose inputs changed, from synthesis to the GDS and the views, runs
-# the sign-off command, then the project's own checks on the final netlist and layout.
-.PHONY: signoff final_checks
+# the sign-off command, then the project's own checks on the final netlist and layout;
+# then the same for the ECO of release 1.1 on release 1.0's database.
+.PHONY: signoff signoff_release_1_0 signoff_eco final_checks
 # A run that renews runs/signoff.csv is made with SIGNOFF_FLAGS=--record.
-signoff: gds views signoff/$(DESIGN).power.toml
+signoff: signoff_release_1_0 signoff_eco
+
+signoff_release_1_0: gds views signoff/$(DESIGN).power.toml
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory final_checks
+
+signoff_eco: signoff_release_1_0
+	$(MAKE) --no-print-directory eco
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco_checks eco_paths
 
 final_checks: $(FLOW_DIR)/final/$(FLOW_DESIGN).odb
 	$(MAKE) --no-print-directory own_checks CHECK_STAGE=final
@@ -55,7 +63,7 @@ placed_checks: check_floorplan check_floorplan_bad check_slvt check_slvt_bad own
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := function place placed_equivalence early placed_checks
+CI_STEPS := function eco_function place placed_equivalence early placed_checks
 
 .PHONY: test $(addprefix ci-,$(CI_STEPS))
 test:

@@ -6,6 +6,14 @@ synth = "build/mrn_eco1/synth/mrn.v"
 def = "build/mrn_eco1/final/mrn.def"
 gds = "build/mrn_eco1/final/mrn.gds"
 
+# RELEASE 1.0 AS THE START
+# The ECO changes release 1.0's final database. Its new cells take free sites next to the
+# logic that they serve, in place of fillers, and no cell of 1.0 moves.
+[frozen]
+start = "build/mrn/final/mrn.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 is release 1.0 with the strict-confidence ECO"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]

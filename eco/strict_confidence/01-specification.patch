@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 9063acb..96b3404 100644
+index 9063acb..bc3c399 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -258,13 +258,14 @@ Predictor entry
@@ -44,17 +44,19 @@ index 9063acb..96b3404 100644
  Tracker room is 1 in a cycle when at least 8 of the tracker's 48 entries
  (``TRACKER_DEPTH``) are free in the tracker state that the cycle starts with. A group takes at most 4 entries, so this
  covers the group in P5 and the one in P4.
-@@ -456,6 +464,9 @@ bits         request word
+@@ -456,6 +464,11 @@ bits         request word
  15:0         write data
  ===========  ==============================================================
  
 +Write data bits 15:3 carry no register field. CTRL takes bits 2:0 and
-+BIST_CMD bit 0.
++BIST_CMD bit 0. Software must write the others as 0. Note that release 1.0
++ignored CTRL bit 2, so a CTRL write with all data bits set now also sets
++``strict_confidence``.
 +
  ===========  ==============================================================
  bits         response word
  ===========  ==============================================================
-@@ -483,6 +494,8 @@ address  name         bits      access      reset  meaning
+@@ -483,6 +496,8 @@ address  name         bits      access      reset  meaning
  =======  ===========  ========  ==========  =====  =================================
  0x00     CTRL         [0]       read/write  1      predict_enable
                        [1]       read/write  1      train_enable
@@ -63,18 +65,22 @@ index 9063acb..96b3404 100644
  0x01     STATUS       [0]       read only   live   idle
                        [1]       read only   0      ready, the sweep has finished
  0x02     BIST_CMD     [0]       write       0      start (write 1), reads 0
-@@ -510,7 +523,9 @@ stages are empty and BIST is not busy.
+@@ -510,7 +525,13 @@ stages are empty and BIST is not busy.
  
  A CTRL write executed in c+1 acts on P4 lanes and T3 decisions from c+2 on,
  that is on predictions presented from c+3 and training messages presented from
 -c-1.
 +c-1. Its ``strict_confidence`` bit acts on P3 decisions from c+2 on, that is on
 +predictions presented from c+4. A prediction presented in c+3 therefore takes
-+the new ``predict_enable`` with the old confidence rule.
++the new ``predict_enable`` with the old confidence rule. A write that sets
++``predict_enable`` and ``strict_confidence`` together can thus remap the loads
++presented in c+3 at confidence 2. To predict under the strict rule from the
++first load on, software writes ``strict_confidence`` while ``predict_enable``
++is still 0, and sets ``predict_enable`` in a later write.
  
  MBIST
  =====
-@@ -550,7 +565,7 @@ keep 0.
+@@ -550,7 +571,7 @@ keep 0.
  
  No record, predictor or table write is made in a reset cycle. A BIST write may
  still land in the first reset cycle, and a reset during BIST leaves test
@@ -83,7 +89,7 @@ index 9063acb..96b3404 100644
  the macros keep their contents and every ring, tracker and table valid bit is
  0. ``cfg_req_ready`` is 1 in the first cycle after reset, so a request can be
  accepted there.
-@@ -695,6 +710,9 @@ Where requests meet
+@@ -695,6 +716,9 @@ Where requests meet
     * - enables changed with traffic in flight
       - The new value acts from c+2 on P4 lanes and T3 decisions. Lanes and
         messages already past those stages are not affected.

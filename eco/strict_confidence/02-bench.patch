@@ -41,10 +41,10 @@ index 5d1894c..0981ce6 100644
              if (bist_busy_at(cycle) || bist_busy_at(cycle + 1))
                  for (int b = 0; b < 4; b++)
 diff --git a/tb/mrn_tb.sv b/tb/mrn_tb.sv
-index 64940b0..22c0c05 100644
+index 64940b0..9b32c63 100644
 --- a/tb/mrn_tb.sv
 +++ b/tb/mrn_tb.sv
-@@ -2456,6 +2456,160 @@ module mrn_tb;
+@@ -2456,6 +2456,159 @@ module mrn_tb;
          cfg_read(8'h04, fail_bits);
      endtask
  
@@ -145,22 +145,24 @@ index 64940b0..22c0c05 100644
 +        case_ok("strict_decision", prior);
 +    endtask
 +
-+    // A write of strict_confidence accepted in c, with groups in every cycle.
-+    // Predictions presented up to c+3 keep the old rule, from c+4 the new one.
-+    task automatic test_strict_in_flight(input bit strict);
++    // A CTRL write accepted in c, with groups in every cycle. The lane presented
++    // in p+5 takes predict_enable from c+3 and strict_confidence from c+4 on, so
++    // a write of both bits remaps a confidence 2 lane in c+3 alone.
++    task automatic test_ctrl_in_flight(input logic [2:0] previous, input logic [2:0] written, input string name);
 +        int prior;
 +        int remaps;
 +        longint first;
 +        longint c;
-+        bit rule;
++        bit enable;
++        bit strict;
 +        prior = errors;
-+        cfg_write(8'h00, strict ? 16'h0003 : 16'h0007);
++        cfg_write(8'h00, 16'(previous));
 +        first = cycle;
 +        accepted_cycles.delete();
 +        for (int n = 0; n < 12; n++) begin
 +            if (n == 5) begin
 +                cfg_req_valid = 1'b1;
-+                cfg_req_data = {1'b1, 7'b0, 8'h00, strict ? 16'h0007 : 16'h0003};
++                cfg_req_data = {1'b1, 7'b0, 8'h00, 13'b0, written};
 +            end
 +            slot_fill = 0;
 +            store(410); load(strict_pc[2]); load(strict_pc[1]);
@@ -168,25 +170,22 @@ index 64940b0..22c0c05 100644
 +        end
 +        steps(6);
 +        if (accepted_cycles.size() != 1 || accepted_cycles[0] < first + 3 || accepted_cycles[0] > first + 9) begin
-+            fail("strict_confidence write not accepted among the groups");
++            fail("CTRL write not accepted among the groups");
 +            c = first;
 +        end else begin
 +            c = accepted_cycles[0];
 +        end
-+        $display("note: CTRL %0d accepted in cycle %0d, groups presented from %0d", strict ? 7 : 3, c, first + 5);
++        $display("note: CTRL %0d after %0d accepted in cycle %0d, groups presented from %0d", written, previous, c, first + 5);
 +
-+        // the stated cycle, the lane presented in c+3 and the one in c+4
-+        expect_true(lane_valid(c - 2, 0) && lane_remap(c - 2, 0) == strict,
-+                    $sformatf("prediction presented in c+3 (%0d) took the new strict_confidence", c + 3));
-+        expect_true(lane_valid(c - 1, 0) && lane_remap(c - 1, 0) == !strict,
-+                    $sformatf("prediction presented in c+4 (%0d) kept the old strict_confidence", c + 4));
-+
-+        // every group: confidence 2 by the rule of its P3 cycle, confidence 3 always
++        // every group, from c+2 or earlier to c+4 or later
 +        remaps = 0;
 +        for (longint p = first; p < first + 12; p++) begin
-+            rule = (p + 5 >= c + 4) ? strict : !strict;
-+            expect_true(lane_remap(p, 0) == !rule, $sformatf("confidence 2 lane of the group of cycle %0d", p));
-+            expect_true(lane_remap(p, 1), $sformatf("confidence 3 lane of the group of cycle %0d", p));
++            enable = p + 5 >= c + 3 ? written[0] : previous[0];
++            strict = p + 5 >= c + 4 ? written[2] : previous[2];
++            expect_true(lane_valid(p, 0) && lane_remap(p, 0) == (enable && !strict),
++                        $sformatf("confidence 2 lane presented in %0d with the write accepted in %0d, expected remap %0d", p + 5, c, enable && !strict));
++            expect_true(lane_valid(p, 1) && lane_remap(p, 1) == enable,
++                        $sformatf("confidence 3 lane presented in %0d with the write accepted in %0d, expected remap %0d", p + 5, c, enable));
 +            remaps += int'(lane_remap(p, 0)) + int'(lane_remap(p, 1));
 +        end
 +        while (remaps > 0) begin
@@ -197,15 +196,15 @@ index 64940b0..22c0c05 100644
 +            step();
 +        end
 +        steps(4);
-+        expect_true(model.tracker_used() == 0, "tracker not empty after the strict_confidence write in flight");
++        expect_true(model.tracker_used() == 0, $sformatf("tracker not empty after CTRL %0d in flight", written));
 +        cfg_write(8'h00, 16'h0003);
-+        case_ok(strict ? "strict_set_in_flight" : "strict_cleared_in_flight", prior);
++        case_ok(name, prior);
 +    endtask
 +
      task automatic test_config();
          int prior;
          logic [31:0] response;
-@@ -2465,7 +2619,7 @@ module mrn_tb;
+@@ -2465,7 +2618,7 @@ module mrn_tb;
          prior = errors;
          cfg_read(8'h00, response);
          expect_true(response == 32'h3, "CTRL reset value");
@@ -214,14 +213,15 @@ index 64940b0..22c0c05 100644
          cfg_read(8'h00, response);
          expect_true(response == 32'h0, "CTRL unlisted bits");
          cfg_write(8'h00, 16'h0003);
-@@ -2484,6 +2638,10 @@ module mrn_tb;
+@@ -2484,6 +2637,11 @@ module mrn_tb;
          cfg_read(8'hFF, response);
          expect_true(response == 32'h8000_0000, "unknown address FF");
          case_ok("registers", prior);
 +        test_strict_register();
 +        test_strict_decision();
-+        test_strict_in_flight(1'b1);
-+        test_strict_in_flight(1'b0);
++        test_ctrl_in_flight(3'b011, 3'b111, "strict_set_in_flight");
++        test_ctrl_in_flight(3'b111, 3'b011, "strict_cleared_in_flight");
++        test_ctrl_in_flight(3'b010, 3'b111, "strict_with_enable");
  
          // back-to-back requests with the response side stalled
          prior = errors;

@@ -14,6 +14,32 @@ start = "build/mrn/final/mrn.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 is release 1.0 with the strict-confidence ECO"
 
+# ECO TARGETS
+# From the gate-level plan (runs/eco_strict_confidence.rst): 14 new cells (two scan flops,
+# the next-state gates of both, the input and hold buffers of request data bit 2, one OA21
+# per lane and two read-back gates) in place of fillers, no cell of 1.0 removed, resized
+# or moved. The plan adds 14 nets and changes the pins of 23; the detailed router may
+# re-cut as many again of their neighbours where a new pin or wire takes a track.
+[[goal]]
+figure = "cells_added"
+max = 14
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 74
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]

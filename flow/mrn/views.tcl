@@ -123,8 +123,9 @@ if {$view in {ss tt ff}} {
     flow_note "$view: $registers register pins on port paths, [llength $through] of them on macros"
 
     # SCAN ENABLE
-    # Every mode holds scan_en by case analysis, so no check times its changes. Its spread
-    # from the pin to the scan flops and clock gates is written for the integration notes.
+    # The functional SDC holds scan_en by case analysis; the shift mode times its changes.
+    # Its spread from the pin to the scan flops and clock gates is written for the
+    # integration notes.
     unset_case_analysis [get_ports scan_en]
     set delays {}
     foreach side {max min} {

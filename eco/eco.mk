@@ -89,14 +89,22 @@ eco_pin_order: eco_layout
 	$(ECO_ENV) $(MAKE) --no-print-directory -f tools/tools.mk -f flow/views.mk pin_order FLOW_DIR=$(ECO_DIR) FLOW_DESIGN=$(FLOW_DESIGN)
 
 # OWN CHECKS ON THE ECO'S LAYOUT
+# The ECO has no placed stage of its own, so the floorplan check reads its final DEF, and
+# is seen to fail on a copy of it with one scan input cut from its chain.
 .PHONY: eco_checks
 eco_checks: eco_layout
 	$(MAKE) --no-print-directory scan_flush reset_xcheck reset_xcheck_netlist check_bist_paths \
 	    CHECK_NETLIST=$(ECO_DIR)/final/$(FLOW_DESIGN).v CHECKS_DIR=build/checks_$(ECO) \
 	    CHECKS_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))"
 	CHECK_DEF=$(ECO_DIR)/final/$(FLOW_DESIGN).def FLOW_NETLIST=$(ECO_DIR)/synth/$(FLOW_DESIGN).v \
-	    $(PNR) -log $(ECO_DIR)/final/check_floorplan.txt scripts/check_floorplan.tcl > /dev/null
+	    $(PNR) -log $(ECO_DIR)/final/check_floorplan.txt scripts/check_floorplan.tcl > /dev/null || \
+	    { grep '^CHECK-' $(ECO_DIR)/final/check_floorplan.txt; exit 1; }
 	grep '^CHECK-' $(ECO_DIR)/final/check_floorplan.txt
+	awk '/^NETS/ { nets = 1 } nets && !done && / SI \)/ { sub(/\( [^()]* SI \)/, ""); done = 1 } { print }' \
+	    $(ECO_DIR)/final/$(FLOW_DESIGN).def > $(ECO_DIR)/final/chain_cut.def
+	! CHECK_DEF=$(ECO_DIR)/final/chain_cut.def FLOW_NETLIST=$(ECO_DIR)/synth/$(FLOW_DESIGN).v \
+	    $(PNR) -log $(ECO_DIR)/final/check_chain_cut.txt scripts/check_floorplan.tcl > /dev/null
+	grep 'CHECK-FAIL: chain' $(ECO_DIR)/final/check_chain_cut.txt
 	tclsh scripts/check_slvt.tcl $(ECO_DIR)/final/$(FLOW_DESIGN).def
 
 # PATHS THROUGH THE NEW CELLS

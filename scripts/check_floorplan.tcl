@@ -241,8 +241,9 @@ foreach {prefix side from to} $sides {
 }
 
 # SCAN CHAINS
-# Each chain is traced from its scan input through the SI pins, across any buffers that
-# repair put in, to its scan output.
+# Each chain is traced from its scan input through the SI pins, across any buffers and
+# inverters that repair put in, to its scan output. A flop's output also feeds its
+# functional logic, so a branch that reaches no SI pin and no scan output ends there.
 proc next_stops {net} {
     set stops {}
     foreach iterm [$net getITerms] {
@@ -251,7 +252,7 @@ proc next_stops {net} {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] && $pin eq "SI"} {
             lappend stops [list flop $inst]
-        } elseif {[regexp {^(BUF|HB)} $master] && [$iterm isInputSignal]} {
+        } elseif {[regexp {^(BUF|HB|INV)} $master] && [$iterm isInputSignal]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend stops [list through [$out getNet]]
@@ -260,7 +261,7 @@ proc next_stops {net} {
         }
     }
     foreach term [$net getBTerms] {
-        if {[$term getIoType] eq "OUTPUT"} {
+        if {[$term getIoType] eq "OUTPUT" && [string match scan_out* [$term getName]]} {
             lappend stops [list port $term]
         }
     }

@@ -10,11 +10,34 @@ mrn,core_area_um2,20831.9
 mrn,die_area_um2,21499.1
 mrn,die_aspect,2
 mrn,excepted_endpoints,0
-mrn,exceptions,4
-mrn,hold_slack_ns,0.014906
+mrn,exceptions,3
+mrn,hold_slack_ns,0.006421
 mrn,period_ns,1.176
 mrn,power_mw,46.0825
 mrn,setup_slack_ns,0.034733
 mrn,synth_cells,46493
-mrn,timed_endpoints,40770
+mrn,timed_endpoints,46679
 mrn,wire_length_um,556158
+mrn_eco1,bench_mbist_clean_cycles,1286
+mrn_eco1,bench_mbist_cycles,1286
+mrn_eco1,bench_predict_latency_cycles,5
+mrn_eco1,bench_predictions_per_cycle,4
+mrn_eco1,bench_predictions_per_cycle_strict,4
+mrn_eco1,bench_remaps_per_cycle,3
+mrn_eco1,bench_remaps_per_cycle_strict,3
+mrn_eco1,bench_verifies_per_cycle,3
+mrn_eco1,bench_verifies_per_cycle_strict,3
+mrn_eco1,bench_verify_latency_cycles,4
+mrn_eco1,cell_area_um2,7392.82
+mrn_eco1,core_area_um2,20831.9
+mrn_eco1,die_area_um2,21499.1
+mrn_eco1,die_aspect,2
+mrn_eco1,excepted_endpoints,0
+mrn_eco1,exceptions,3
+mrn_eco1,hold_slack_ns,0.006757
+mrn_eco1,period_ns,1.176
+mrn_eco1,power_mw,46.4401
+mrn_eco1,setup_slack_ns,0.033876
+mrn_eco1,synth_cells,46241
+mrn_eco1,timed_endpoints,46693
+mrn_eco1,wire_length_um,556347

@@ -10,7 +10,9 @@ the plan, and the plan was fixed as the row says. A second pass over the fixed
 plan found six more cases (SR-1 to SR-6). Both passes worked from the documents
 alone, and nothing was run for them. The macro clock gates, added after the first
 full pass for the static IR drop, were worked through the same way (CG-1 to
-CG-5), and so was the power grid that the drop called for (PG-1).
+CG-5), and so was the power grid that the drop called for (PG-1). The
+strict-confidence field of release 1.1 and its gate-level change were worked
+through from the patched specification, RTL and ECO script (SC-1 to SC-7).
 
 The last column names what covers each row. Testbench runs are ``+test=NAME``,
 and a directed case prints ``CASE name ok``. Results are in runs/, not here.
@@ -280,6 +282,82 @@ and a directed case prints ``CASE name ok``. Results are in runs/, not here.
        are gated as well (CG-1 to CG-5).
      - Sign-off ``ir`` with the views' own macro power: 1.46% on VDD and
        1.51% on VSS (run full6). runs/ir_grid.rst splits the earlier drop.
+
+   * - SC-1
+     - operation
+     - low
+     - A write of 0x7 over CTRL 0x2 sets ``predict_enable`` and
+       ``strict_confidence`` together. The enable acts on predictions
+       presented from c+3 and the field on those from c+4, so the loads
+       presented in c+3 can be remapped at confidence 2 while CTRL already
+       reads strict.
+     - Kept, since moving either bit would change 1.0's enable latency. The
+       interface states the cycles and the programming rule (write the field
+       while ``predict_enable`` is 0, enable in a later write).
+     - ``+test=config``, ``CASE strict_with_enable ok``, and
+       ``CASE strict_set_in_flight ok`` and ``strict_cleared_in_flight`` for the
+       field alone (run eco3).
+   * - SC-2
+     - operation
+     - low
+     - Release 1.0 ignored CTRL bit 2, so 1.0 software that writes CTRL with
+       all data bits set now also sets the field and loses the remaps of
+       confidence-2 entries.
+     - The interface says that write data bits other than CTRL 2:0 and
+       BIST_CMD 0 must be written as 0, and names the change from 1.0.
+     - ``CASE strict_register ok`` (a write of 0xFFFC reads back 4).
+   * - SC-3
+     - budgets
+     - medium
+     - The field's register is at the north edge with the configuration
+       registers, and the four lanes' confidence registers are 60 um south.
+       Its net reaches each lane's P3 decision in one 1.176 ns cycle, and the
+       decision gains one gate after the entry word's 32-way select.
+     - No exception: the field is timed as any register. The OA21 of each
+       lane stands after the old logic beside the lane's register, where 1.0
+       had 199 to 272 ps of setup at SS.
+     - Sign-off ``slack`` in func and mbist, and the paths through the new
+       cells before and after (runs/eco_strict_confidence.rst).
+   * - SC-4
+     - modes
+     - low
+     - In shift the new registers shift on their scan inputs, and ``scan_en``
+       is now timed there. A chain that gains registers could leave the 10%
+       balance, and a scan input fed straight from a neighbour's output can
+       miss hold at FF.
+     - Both registers join the chain that passes the configuration registers
+       (354 to 357 flops over the 16 chains). Their scan inputs are timed at
+       FF in shift like every other.
+     - ``make eco_checks`` scan flush on the ECO's netlist, sign-off
+       ``slack`` in shift, the Pin order (Scan chains) from the ECO's layout.
+   * - SC-5
+     - operation
+     - low
+     - The record keeps the entry's confidence as read, so a confidence-2 hit
+       left unremapped under the strict rule must still train as before.
+     - Nothing to change: training reads hit and confidence from the record,
+       never the decision.
+     - ``CASE strict_decision ok`` trains such an entry to 3 and sees it
+       remapped under the strict rule.
+   * - SC-6
+     - limits
+     - low
+     - Reset must clear the field in the first reset cycle with bits 1:0, and
+       no request may load it in reset.
+     - The field's next-state gate takes the reset term of bit 1 and the
+       write enable of bits 1:0, which is 0 in reset.
+     - ``CASE strict_register ok`` (reads 3 after reset from 7), the
+       four-state reset check on the patched RTL and the ECO's netlist
+       (``make eco_checks``), sign-off ``gatesim`` (run eco3).
+   * - SC-7
+     - modes
+     - low
+     - BIST must neither read nor change the field, and the field must not
+       change BIST.
+     - Nothing to change: BIST_CMD reads write data bit 0 alone, and a load
+       has no hit while BIST runs.
+     - ``+test=mbist`` on the patched RTL and, in sign-off ``gatesim``, on the
+       ECO's netlist (1,286 cycles, run eco3).
 
 We did not add a load-store input carrying its own store-queue result into the
 confirm (DR-2). The unit's verify is table based by design, and the ordering

@@ -9,6 +9,12 @@ load-data bus, which passes through from the north edge to the south edge. Signa
 M1 to M7. The block's own power straps are on M8 and M9, and the chip feeds it through
 bumps on the M9 straps.
 
+These notes describe release 1.1, which is release 1.0's layout with one ECO: CTRL bit 2,
+``strict_confidence`` (Interface specification, Registers). The ECO adds 14 cells and
+keeps every port, pin, the outline and the place of every cell of 1.0
+(runs/eco_strict_confidence.rst). Figures below are from the ECO's sign-off, run eco3,
+unless they name another run.
+
 Edges and pins
 ==============
 
@@ -56,13 +62,13 @@ figure                                        SS                       FF
 ============================================  =======================  =======================
 mean insertion, ``clk`` pin to the registers  290.0 ps                 151.0 ps
 clock skew at the registers                   23.6 ps                  15.0 ps
-port registers, furthest from the mean        9.8 ps                   8.7 ps
+port registers, furthest from the mean        7.3 ps                   9.8 ps
 ============================================  =======================  =======================
 
-The figures are from run ``full6`` (runs/closure.rst): insertion and the skew at SS from
-sign-off, the skew at FF and the port registers at FF from the flow's final stage, and
-the port registers at SS from sign-off's port-register skew. The release run gives the
-same figures (runs/release.rst).
+Insertion, the skew at SS and the port registers come from sign-off on the ECO's layout
+(run eco3), the skew at FF from the flow's final stage. The port registers are those of
+func and mbist. In shift every register meets a port through ``scan_en`` and the
+furthest lies 15.2 ps from the mean, against 500 ps allowed.
 
 The port budgets count from the block's mean clock arrival at its registers, so the
 chip's tree must take the ``clk`` pin as a sink with the block's mean insertion as its
@@ -81,7 +87,7 @@ must be held for at least 4 cycles. The unit needs 2, and the other 2 are margin
   cycle the outputs still show what the cycle before computed.
 - A transfer presented in any reset cycle is dropped, ``cfg_req_ready`` is 0 throughout
   and a free presented in reset is answered keep 0.
-- After reset CTRL is 2'b11, every ring, tracker and table valid bit is 0 and the macros
+- After reset CTRL is 3'b011, every ring, tracker and table valid bit is 0 and the macros
   keep their contents. The sweep then writes zeros to all 128 predictor rows, and loads
   stay unpredicted until ``STATUS.ready`` reads 1, from the 129th cycle after reset.
   ``cfg_req_ready`` is 1 in the first cycle after reset.
@@ -119,26 +125,30 @@ ports                                  edge    func and mbist (ps)   shift (ps)
 
 The budgets assume a ``BUFx4_ASAP7_75t_R`` driving every input and 3 fF on every port.
 In run ``full6`` the least hold at an input port at FF was +18.5 ps (``rn_pc[152]``) and
-at a scan input +18.8 ps (``scan_in[7]``). The chip's drivers of the inputs must be no
-faster than that buffer, or bring their own hold margin.
+at a scan input +18.8 ps (``scan_in[7]``). The ECO's one new input path, from
+``cfg_req_data[2]`` to ``request_data[2]``, holds +23.4 ps at FF (``make eco_paths``),
+and ``scan_en`` in shift +6.8 ps. The chip's drivers of the inputs must be no faster
+than that buffer, or bring their own hold margin.
 
 Scan
 ====
 
 The block has 16 scan chains from ``scan_in[i]`` on the north edge to ``scan_out[i]``
 on the south edge, the bus stages included. The Pin order (Scan chains) lists each
-chain's length and whether it inverts, traced in the routed netlist. In run ``full6``
-the chains held 354 to 355 flops.
+chain's length and whether it inverts, traced in the routed netlist. On the ECO's
+layout the chains hold 354 to 357 flops. The two registers of the ECO sit in chain 5.
 
 Shift runs at 100 MHz, and in shift every port has a budget of 4,000 ps. ``scan_en``
-is held at 1 in shift and at 0 in func and mbist by case analysis, so no mode times a
-change of it. It fans out through a buffer tree to every scan flop and clock gate.
-``make views`` on the layout of run ``full6`` (with the SDC's 5% derates and no driving
-cell) found its 5,909 sinks from 51.8 to 1,210.8 ps after the pin at SS and from 30.3 to
-586.4 ps at FF. A change of ``scan_en`` must therefore be presented in
-a cycle of the 10 ns shift clock, about midway between two rising edges at ``clk``. It
-must not be switched between two 850 MHz cycles, because its slowest sinks are later
-than one cycle.
+is held at 0 in func and mbist by case analysis and is free in shift, where its own
+change, the shift paths and the capture paths are timed against the 10 ns clock. It
+fans out through a buffer tree to every scan flop and clock gate. ``make eco_views``
+(with the SDC's 5% derates and no driving cell) found its 5,911 sinks from 51.8 to
+1,210.8 ps after the pin at SS and from 30.3 to 586.4 ps at FF. In shift, sign-off
+read the least hold at +6.8 ps at FF, from ``scan_en`` to the scan enable of
+``u_ldb.stage1_data[130]``, and the least setup at +1,819.7 ps (run eco3). A change of
+``scan_en`` must therefore be presented within the shift mode's 4,000 ps budget after
+the mean clock arrival, and no earlier than the clock edge. It must not be switched
+between two 850 MHz cycles, because its slowest sinks are later than one cycle.
 
 Scan shift holds every clock gate open, so the macros are clocked on every shift edge
 with the write enables that the shifting flops give them, and their contents are lost.
@@ -167,8 +177,8 @@ The block's static IR drop limit is 3% per rail of the 0.7 V nominal supply (21 
 the sign-off analysis measures it, from the bump pads on its M9 straps to every cell, with the macros drawing 1.6 mW per 128x64 and 0.7 mW per
 32x46 beside the clock power that their views state. In a hierarchy the drops add, so
 the chip's own drop from its supply to these pads must fit in the chip's budget less
-the block's 3%. Run ``full6`` read 1.46% on VDD and 1.51% on VSS (10.6 mV) at 46.1 mW
-of workload power, 39.0 mW of it in the macros (estimates, typical-only macro views).
+the block's 3%. Run eco3 read 1.49% on VDD and 1.55% on VSS (10.8 mV) at 46.4 mW
+of workload power, 39.2 mW of it in the macros (estimates, typical-only macro views).
 
 Constraints
 ===========
@@ -185,14 +195,13 @@ reference pin. Each file's comments name the register and the arrivals.
 
 Input slacks under the hand-off SDC equal those under the mode's own, and output slacks
 are lower by the clock reconvergence credit that a plain delay cannot earn. ``make
-views`` on the layout of run ``full6`` found at most 35.4 ps at SS, 12.1 ps at TT and
-15.3 ps at FF, so the hand-off SDC is the stricter.
+eco_views`` on the ECO's layout found at most 35.4 ps at SS, 12.1 ps at TT and
+12.6 ps at FF, so the hand-off SDC is the stricter.
 
 OpenSTA passes no rising edge through a clock gate whose test enable is held at 1.
-Timed in OpenSTA, the shift SDC therefore leaves the registers behind the clock gates
-untimed, and with them the D pins that the scan enable cuts off. That is 5,749
-unconstrained endpoints on the layout of run ``full6``. The block's sign-off times the
-gated registers.
+Release 1.0's shift SDC held ``scan_en`` at 1 and so left 5,749 endpoints behind the
+clock gates untimed in OpenSTA. Release 1.1's leaves it free, and the flow's timer found
+no unconstrained endpoint in shift on the ECO's layout.
 
 Estimates
 =========
@@ -213,7 +222,9 @@ macro and rest on the kit's SS, TT and FF cell libraries alone.
 Views
 =====
 
-``make views`` writes the hand-off set from the final database into ``build/mrn/views``.
+``make eco`` writes the hand-off set of release 1.1 from the ECO's final database into
+``build/mrn_eco1/views``, by the same rules with which ``make views`` writes release
+1.0's into ``build/mrn/views``.
 
 =============================  ==============================================================
 view                           contents and how it is made
@@ -251,7 +262,8 @@ view                           contents and how it is made
   it must source nothing, read without a warning and define ``core_clk`` alone
 
 ``make views_check_bad`` and ``make views_sdc_check_bad`` show each check failing on a
-spoilt copy of one view. ``make pin_order`` writes the Pin order from the final DEF.
+spoilt copy of one view. ``make eco_pin_order`` writes the Pin order from the ECO's
+final DEF (``make pin_order`` from 1.0's).
 
 The block is flat, so its sign-off timing is flat timing of the whole block with its own
 parasitics. A chip that reads the block through its Liberty leaves out the paths inside

@@ -1,3 +1,65 @@
+Release 1.1
+===========
+
+The release run of 1.1 was made on a clean clone of commit ``08d9b58``, made beside the
+locked limits as a new user would make it, with an empty build folder and an empty home
+folder: ``make signoff`` (8 threads). It rebuilt release 1.0 from synthesis to the GDS and
+its views, signed it off and ran the project's own checks on it, then built the ECO on
+that database, signed it off and ran the own checks on the ECO's layout. It took 52
+minutes and ended::
+
+    SIGNOFF PASS mrn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock`` was judged in both and passed: the clone's ``signoff/mrn.limits.toml`` equals the
+locked file, and both configurations include it. ``record`` passed with 21 of 21 items for
+1.0 and 25 of 25 for the ECO. The own checks passed on both layouts and each failed on its
+bad input: scan flush (16 chains of 354 to 355 flops on 1.0, 354 to 357 on the ECO),
+four-state reset on the RTL and the netlist, BIST paths, SLVT (0%) and the floorplan
+check, which also failed on the ECO's DEF with one scan input cut.
+
+Release 1.0's final DEF came out byte for byte as that of 1.0's release run (sha256
+``c0e444c9...``), so the ECO started from the released database. The ECO's final DEF is
+byte for byte that of run eco3 (``8f325075...``). Of the 108 figures of 1.0's sign-off
+report and the 125 of the ECO's, only the bench's wall time differs from runs full7 and
+eco3. The README's figures are therefore the release run's.
+
+=============================  ==========================================
+figure                         ECO's layout, release run
+=============================  ==========================================
+setup at SS, func and mbist    +33.9 ps
+setup at SS, shift             +1,819.7 ps
+hold at FF and SS              +14.9 ps and +43.6 ps; shift +6.8 ps at FF
+clock insertion, SS and FF     290.0 ps and 151.0 ps, skew 23.6 ps
+port register skew             7.3 ps (limit 30)
+IR drop VDD, VSS               1.49%, 1.55%
+power at the workload          46.44 mW
+die, utilization               103.68 x 207.36 um, 51.90%
+cells                          46,241 synthesized, 56,244 placed
+frozen                         14 added, 0 removed, resized or moved, 69 nets
+router markers, DRC            0, 0 beyond the stock classes
+LVS                            every pin traced (macros as LEF black boxes)
+coverage, mutants              100% lines, 99.4% branches; 29 of 30, 20 of 20
+MBIST                          1,286 cycles
+=============================  ==========================================
+
+``signoff run signoff/mrn_eco1.toml --release`` on the same build ended::
+
+    SIGNOFF PASS mrn_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release bars (an open item fails) found nothing open. The run took 21 minutes.
+
+The continuous-integration run of ``a5176f6`` on a clean clone passed in 8 min 50 s (6
+passed, 0 failed), with the ECO's function checks as its second step.
+
+Open
+----
+
+Nothing fails. The limits of release 1.0 below still stand, apart from the untimed
+``scan_en``, which 1.1 times in shift. No drawn mutant fell in the ECO's logic, and the
+bench's directed cases were seen to fail on faulty copies of the RTL patch instead
+(runs/eco_strict_confidence.rst).
+
 Release 1.0
 ===========
 

@@ -160,3 +160,63 @@ runs that decided something are beside this table.
      - 0
      - 51.89%
      - release.rst
+   * - r1
+     - ``2e170f0``, 1.0's layout
+     - timing only, shift with ``scan_en`` free
+     - +34.7
+     - 0
+     - +6.4 (shift)
+     - --
+     - --
+     - 51.89%
+     - eco_strict_confidence.rst
+   * - eco1
+     - ``b9a0422`` and the edit
+     - whole sign-off of the ECO
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 51.90%
+     - eco_strict_confidence.rst
+   * - eco2
+     - ``d4aa014`` and the edit
+     - whole sign-off of the ECO
+     - +34.4
+     - 0
+     - +7.6 (shift)
+     - 0
+     - 0
+     - 51.90%
+     - eco_strict_confidence.rst
+   * - full7
+     - ``dacf287``
+     - whole sign-off, 1.0's layout
+     - +34.7
+     - 0
+     - +14.9, +6.4 (shift)
+     - 0
+     - 0
+     - 51.89%
+     - eco_strict_confidence.rst
+   * - eco3
+     - ``dacf287``
+     - whole sign-off of the ECO
+     - +33.9
+     - 0
+     - +14.9, +6.8 (shift)
+     - 0
+     - 0
+     - 51.90%
+     - eco_strict_confidence.rst
+   * - release-1.1
+     - ``08d9b58``, clean clone beside the lock
+     - whole sign-off, 1.0 and the ECO
+     - +33.9 (ECO), +34.7 (1.0)
+     - 0
+     - +14.9, +6.8 (shift)
+     - 0
+     - 0
+     - 51.90%
+     - release.rst

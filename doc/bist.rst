@@ -92,7 +92,8 @@ bits         macro                                       instance
 
 For example, a stuck bit in record bank 2 reads 0x00000006 from BIST_STATUS and
 0x00010000 (bit 16) from BIST_FAIL. The testbench's MBIST run injects that fault, and
-in run ``full6`` it read these two responses. The start clears done and every
+in run ``full6`` it read these two responses, as it did on release 1.1's patched RTL and
+ECO netlist in its release run (sign-off ``bench`` and ``gatesim``). The start clears done and every
 fail bit, and both then hold until the next start or reset.
 
 Duration
@@ -121,7 +122,9 @@ cycles c+2 to c+1284 and done reads 1 from c+1285. A BIST_STATUS read that execu
 there is answered from c+1286, so the first response that shows done is valid 1,286
 cycles after the start is accepted (1.51 us at 850 MHz). The testbench polls
 BIST_STATUS back to back and measured exactly 1,286 cycles in run ``full6``, with the
-macro clock gates (commit ``0f19ee9``). The specification's limit is 12,000 cycles.
+macro clock gates (commit ``0f19ee9``), and again on release 1.1 (run eco3 and its
+release run). The ECO of 1.1 adds no BIST logic, and BIST neither reads nor writes
+``CTRL.strict_confidence``. The specification's limit is 12,000 cycles.
 
 Traffic during the test
 -----------------------

@@ -44,3 +44,22 @@ Known weaknesses
   share.
 - The protocol models leave out the verify pipeline's timing (V0 to V4, W0, W1) and scale the
   epoch to one bit (Protocol models).
+
+Release 1.1
+-----------
+
+The bench of release 1.1 is the patch ``eco/strict_confidence/02-bench.patch``, applied to
+a copy of this bench. It keeps the 12 runs and adds five directed cases to the config run
+(``strict_register``, ``strict_decision``, ``strict_set_in_flight``,
+``strict_cleared_in_flight``, ``strict_with_enable``). The workload runs once with the field
+at 0, with the figures of 1.0, and once at 1 after a warm-up (figures ``*_strict``: 4.00
+predictions, 3.00 verifies and 3.00 remaps per cycle, run eco3). The random runs write
+CTRL values 0 to 7, so the reference model checks the field there too.
+
+- No drawn mutant fell in the new logic. The directed cases failed on five faulty copies of
+  the RTL patch and on an enable delayed by one cycle, which were made by hand and not
+  committed.
+- The power check's window now covers both workload passes, so the power of the ECO's
+  layout (46.44 mW) is not directly comparable with 1.0's (46.08 mW).
+- At field 1 the workload measures the steady state after its entries reach confidence 3,
+  not the warm-up.

@@ -48,6 +48,9 @@ MBIST                          1,286 cycles
     SIGNOFF PASS mrn_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The release bars (an open item fails) found nothing open. The run took 21 minutes.
+``signoff run signoff/mrn.toml --release`` on release 1.0's layout in the same build
+ended ``SIGNOFF PASS mrn: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`` in 19 minutes.
 
 The continuous-integration run of ``a5176f6`` on a clean clone passed in 8 min 50 s (6
 passed, 0 failed), with the ECO's function checks as its second step.

@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/views.mk
 -include model/model.mk
 include eco/eco.mk
+include flow/mrn_950mhz/grade.mk
 include scripts/checks.mk
 
 # FUNCTION

@@ -125,4 +125,12 @@ foreach vt {R L SL} {
     lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
+# GRADE SETTINGS
+# A speed grade of the block runs these scripts with a settings file of its own, named by
+# FLOW_GRADE_SETTINGS, which is read over the settings above. Without it the settings are those
+# of release 1.0.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+    source $::env(FLOW_GRADE_SETTINGS)
+}
+
 source flow/lib/flow.tcl

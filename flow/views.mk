@@ -11,6 +11,10 @@ VIEW_MODES    := func shift mbist
 VIEW_FINAL    := $(FLOW_DIR)/final/$(FLOW_DESIGN).odb
 VIEW_SCRIPTS  := flow/mrn/views.tcl flow/mrn/setup.tcl flow/lib/flow.tcl
 VIEW_STA      ?= sta -no_init -no_splash -exit
+# Each mode's SDC is $(VIEW_SDC_PREFIX)_MODE.sdc; the timing views read VIEW_TIMING_SDC. The
+# flow's settings name the same files (flow/mrn/setup.tcl).
+VIEW_SDC_PREFIX ?= constraints/$(FLOW_DESIGN)
+VIEW_TIMING_SDC ?= constraints/mrn_views.sdc
 VIEW_PAIRS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 
 VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.gds .lef .v) \
@@ -40,7 +44,7 @@ $(VIEWS_DIR)/$(FLOW_DESIGN).lef $(VIEWS_DIR)/$(FLOW_DESIGN).v &: $(VIEW_FINAL) $
 	rm -f $(VIEWS_DIR)/$(FLOW_DESIGN).lef $(VIEWS_DIR)/$(FLOW_DESIGN).v
 	VIEW=abstract $(PNR) -log $(VIEWS_WORK)/abstract.log flow/mrn/views.tcl > /dev/null
 
-$(VIEWS_DIR)/$(FLOW_DESIGN)_%.lib $(VIEWS_DIR)/$(FLOW_DESIGN)_%.spef &: $(VIEW_FINAL) $(VIEW_SCRIPTS) constraints/mrn_views.sdc constraints/mrn_func.sdc
+$(VIEWS_DIR)/$(FLOW_DESIGN)_%.lib $(VIEWS_DIR)/$(FLOW_DESIGN)_%.spef &: $(VIEW_FINAL) $(VIEW_SCRIPTS) $(VIEW_TIMING_SDC) $(VIEW_SDC_PREFIX)_func.sdc
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	rm -f $(VIEWS_DIR)/$(FLOW_DESIGN)_$*.lib $(VIEWS_DIR)/$(FLOW_DESIGN)_$*.spef
 	VIEW=$* $(PNR) -log $(VIEWS_WORK)/$*.log flow/mrn/views.tcl > /dev/null
@@ -49,7 +53,7 @@ $(VIEWS_DIR)/$(FLOW_DESIGN)_%.lib $(VIEWS_DIR)/$(FLOW_DESIGN)_%.spef &: $(VIEW_F
 # Each mode's SDC is restated for each corner with plain port delays, compared with the
 # mode's own SDC on the layout, and read by OpenSTA against the netlist view.
 define view_sdc
-$(VIEWS_DIR)/$(FLOW_DESIGN)_$(1)_$(2).sdc: $(VIEW_FINAL) $(VIEW_SCRIPTS) constraints/$(FLOW_DESIGN)_$(1).sdc $(VIEWS_DIR)/$(FLOW_DESIGN)_$(2).spef
+$(VIEWS_DIR)/$(FLOW_DESIGN)_$(1)_$(2).sdc: $(VIEW_FINAL) $(VIEW_SCRIPTS) $(VIEW_SDC_PREFIX)_$(1).sdc $(VIEWS_DIR)/$(FLOW_DESIGN)_$(2).spef
 	@mkdir -p $(VIEWS_WORK)
 	rm -f $$@
 	VIEW=sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) $(PNR) -log $(VIEWS_WORK)/sdc_$(1)_$(2).log flow/mrn/views.tcl > /dev/null || \
@@ -128,7 +132,7 @@ endef
 views_sdc_check_bad: $(VIEW_FILES) $(VIEW_SDC_PASSES)
 	rm -rf $(VIEWS_BAD)/sourced $(VIEWS_BAD)/late $(VIEWS_BAD)/misspelt
 	mkdir -p $(VIEWS_BAD)/sourced $(VIEWS_BAD)/late $(VIEWS_BAD)/misspelt
-	cp constraints/$(FLOW_DESIGN)_func.sdc $(VIEWS_BAD)/sourced/$(FLOW_DESIGN)_func_ss.sdc
+	cp $(VIEW_SDC_PREFIX)_func.sdc $(VIEWS_BAD)/sourced/$(FLOW_DESIGN)_func_ss.sdc
 	$(call view_bad_read,sourced,uses /opt/)
 	awk '/^set_input_delay .* -max .*rename_inputs/ { for (i = 1; i < NF; i++) if ($$i == "-max") $$(i + 1) += 50 } { print }' \
 	    $(VIEW_BAD_SDC) > $(VIEWS_BAD)/late/$(FLOW_DESIGN)_func_ss.sdc

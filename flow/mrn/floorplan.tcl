@@ -237,41 +237,62 @@ check_macros
 # registers, and the middle of a long edge is nearest to the far corners, so the tree's
 # trunk and the insertion delay are shortest. The synchronous reset fans out as widely and
 # sits beside it.
-set middle [expr {$die_height / 2.0}]
-place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 $middle] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $pin_layer_horizontal -location [list 0 [expr {$middle - 1.0}]] -force_to_die_boundary
+if {$frozen_pins ne ""} {
+    # A layout that takes another block's place in the core takes that block's ports from
+    # a file of frozen_pin lines (scripts/frozen_pins.tcl): name, layer, centre, size,
+    # status and orientation of each.
+    proc frozen_pin {name layer x y width height status orient} {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        set bterm [[ord::get_db_block] findBTerm $name]
+        # DEF's FIXED is the database's FIRM.
+        foreach bpin [$bterm getBPins] {
+            $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+        }
+    }
+    source $frozen_pins
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+            flow_error "port [$bterm getName] is not in $frozen_pins"
+        }
+    }
+} else {
+    set middle [expr {$die_height / 2.0}]
+    place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 $middle] -force_to_die_boundary
+    place_pin -pin_name rst_n -layer $pin_layer_horizontal -location [list 0 [expr {$middle - 1.0}]] -force_to_die_boundary
 
-proc edge_span {from to} {
-    return "[format %.2f [expr {$from * $::die_width}]]-[format %.2f [expr {$to * $::die_width}]]"
-}
-# The bus window is 30 to 70 um of a 92 um die, scaled with the width.
-set bus_from [expr {30.0 / 92.0}]
-set bus_to [expr {70.0 / 92.0}]
-set west_span "[format %.2f [lindex $column_span 0]]-[format %.2f [lindex $column_span 1]]"
-set east_span "[format %.2f [lindex $store_span 0]]-[format %.2f [lindex $store_span 1]]"
+    proc edge_span {from to} {
+        return "[format %.2f [expr {$from * $::die_width}]]-[format %.2f [expr {$to * $::die_width}]]"
+    }
+    # The bus window is 30 to 70 um of a 92 um die, scaled with the width.
+    set bus_from [expr {30.0 / 92.0}]
+    set bus_to [expr {70.0 / 92.0}]
+    set west_span "[format %.2f [lindex $column_span 0]]-[format %.2f [lindex $column_span 1]]"
+    set east_span "[format %.2f [lindex $store_span 0]]-[format %.2f [lindex $store_span 1]]"
 
-set_io_pin_constraint -pin_names [ports_by_name rn_*] -region left:$west_span
-set_io_pin_constraint -pin_names [ports_by_name ls_*] -region right:$east_span
-set_io_pin_constraint -pin_names [ports_by_name rt_*] -region bottom:[edge_span 0.02 [expr {$bus_from - 0.02}]]
-set_io_pin_constraint -pin_names [ports_by_name cfg_*] -region top:[edge_span 0.02 [expr {$bus_from - 0.02}]]
-set_io_pin_constraint -pin_names [ports_by_name ldb_in*] -region top:[edge_span $bus_from $bus_to]
-set_io_pin_constraint -pin_names [ports_by_name ldb_out*] -region bottom:[edge_span $bus_from $bus_to]
-set_io_pin_constraint -pin_names [concat [ports_by_name scan_in*] [ports_by_name scan_en]] -region top:[edge_span [expr {$bus_to + 0.02}] 0.98]
-set_io_pin_constraint -pin_names [ports_by_name scan_out*] -region bottom:[edge_span [expr {$bus_to + 0.02}] 0.98]
-# Each bus keeps its bits together and in ascending order along its edge, so that a
-# neighbour's wiring needs no crossing and the load-data bus leaves the south edge in the
-# same order as it enters the north edge.
-set buses [dict create]
-foreach port [ports_by_name {*\[*\]}] {
-    regexp {^(.*)\[(\d+)\]$} $port -> bus bit
-    dict lappend buses $bus $bit
+    set_io_pin_constraint -pin_names [ports_by_name rn_*] -region left:$west_span
+    set_io_pin_constraint -pin_names [ports_by_name ls_*] -region right:$east_span
+    set_io_pin_constraint -pin_names [ports_by_name rt_*] -region bottom:[edge_span 0.02 [expr {$bus_from - 0.02}]]
+    set_io_pin_constraint -pin_names [ports_by_name cfg_*] -region top:[edge_span 0.02 [expr {$bus_from - 0.02}]]
+    set_io_pin_constraint -pin_names [ports_by_name ldb_in*] -region top:[edge_span $bus_from $bus_to]
+    set_io_pin_constraint -pin_names [ports_by_name ldb_out*] -region bottom:[edge_span $bus_from $bus_to]
+    set_io_pin_constraint -pin_names [concat [ports_by_name scan_in*] [ports_by_name scan_en]] -region top:[edge_span [expr {$bus_to + 0.02}] 0.98]
+    set_io_pin_constraint -pin_names [ports_by_name scan_out*] -region bottom:[edge_span [expr {$bus_to + 0.02}] 0.98]
+    # Each bus keeps its bits together and in ascending order along its edge, so that a
+    # neighbour's wiring needs no crossing and the load-data bus leaves the south edge in the
+    # same order as it enters the north edge.
+    set buses [dict create]
+    foreach port [ports_by_name {*\[*\]}] {
+        regexp {^(.*)\[(\d+)\]$} $port -> bus bit
+        dict lappend buses $bus $bit
+    }
+    dict for {bus bits} $buses {
+        set ordered [lmap bit [lsort -integer $bits] { format {%s[%d]} $bus $bit }]
+        set_io_pin_constraint -pin_names $ordered -group -order
+    }
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -exclude left:[format %.2f [expr {$middle - 3.0}]]-[format %.2f [expr {$middle + 2.0}]]
+
 }
-dict for {bus bits} $buses {
-    set ordered [lmap bit [lsort -integer $bits] { format {%s[%d]} $bus $bit }]
-    set_io_pin_constraint -pin_names $ordered -group -order
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -exclude left:[format %.2f [expr {$middle - 3.0}]]-[format %.2f [expr {$middle + 2.0}]]
 
 # POWER GRID
 source flow/mrn/pdn.tcl

@@ -70,6 +70,10 @@ set hold_buffers_per_pin 5
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
+# A file of frozen_pin lines whose ports the floorplan takes as they are; empty, the
+# floorplan places the ports by the plan's edges and windows.
+set frozen_pins ""
+
 # POWER GRID
 # M8 straps fill the gap between two rails less the spacing to the rails' via landings.
 # M9 straps stay under 1 um, whose wide-metal spacing is 1 um, and stand 0.52 um apart.
@@ -110,6 +114,11 @@ set clock_max_skew 30
 set setup_margin 10
 set hold_margin 15
 
+# DETAILED ROUTE
+# Calls of the detailed router at most, each going on from the last while violations
+# are left.
+set droute_calls 3
+
 # ECO
 # The routed block is repaired only where an end misses these margins by the flow's own
 # extraction. Against sign-off, that extraction read hold at FF 0.5 to 8.1 ps high and
@@ -124,6 +133,12 @@ set fill_cells {}
 foreach vt {R L SL} {
     lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# CONSTRAINTS OF THE MODES
+# Each mode's SDC is PREFIX_MODE.sdc; the timing views read the functional one without the
+# port drivers.
+set mode_sdc_prefix constraints/mrn
+set views_sdc constraints/mrn_views.sdc
 
 # GRADE SETTINGS
 # A speed grade of the block runs these scripts with a settings file of its own, named by

@@ -83,7 +83,7 @@ if {$view in {ss tt ff}} {
     read_spef -corner $view $dir/${design}_$view.spef
 
     set clock_tree_built 1
-    set sdc_file constraints/mrn_views.sdc
+    set sdc_file $views_sdc
     read_sdc_checked
     write_timing_model -corner $view -library_name ${design}_$view $dir/${design}_$view.lib
     flow_note "$view: setup slack [format %.1f [worst_slack -max]] ps, hold slack [format %.1f [worst_slack -min]] ps"
@@ -160,7 +160,7 @@ if {$view eq "sdc"} {
     load_corner $corner
     read_spef -corner $corner $dir/${design}_$corner.spef
     set clock_tree_built 1
-    set sdc_file constraints/${design}_$mode.sdc
+    set sdc_file ${mode_sdc_prefix}_$mode.sdc
     read_sdc_checked
 
     set words [at_mean_arrival core_clk]
@@ -442,7 +442,7 @@ proc tied {net} {
     return 0
 }
 
-set held [regexp -all -inline -line {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}\s]+)} [read_text constraints/mrn_func.sdc]]
+set held [regexp -all -inline -line {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}\s]+)} [read_text ${mode_sdc_prefix}_func.sdc]]
 set held [lmap {- port} $held { set port }]
 set exempt {}
 foreach term [$block getBTerms] {

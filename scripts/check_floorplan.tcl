@@ -367,6 +367,57 @@ if {$high > 0} {
     pass "no signal pin or wire above M7"
 }
 
+# FROZEN PINS
+# With CHECK_PINS_DEF, a layout that takes another's place in the core keeps that
+# layout's ports: every port's direction, layer, shape, place and orientation equal.
+if {[info exists ::env(CHECK_PINS_DEF)] && $::env(CHECK_PINS_DEF) ne ""} {
+    proc port_shapes {text} {
+        set shapes {}
+        set section ""
+        regexp {\nPINS [^\n]*\n(.*?)\nEND PINS} $text -> section
+        foreach pin [split [string map [list "\n    - " "\x01"] "\n$section"] "\x01"] {
+            if {![regexp {^(\S+) \+ NET} $pin -> name] || [regexp {USE (POWER|GROUND)} $pin]} {
+                continue
+            }
+            set kept {}
+            foreach line [split $pin \n] {
+                if {[regexp {^\s*\+ (DIRECTION|LAYER|PLACED|FIXED|PORT)} $line]} {
+                    lappend kept [string trim $line]
+                }
+            }
+            dict set shapes $name $kept
+        }
+        return $shapes
+    }
+    set frozen [port_shapes [read [open $::env(CHECK_PINS_DEF)]]]
+    set here [port_shapes $def_text]
+    set moved 0
+    dict for {name shape} $frozen {
+        if {![dict exists $here $name]} {
+            fail "port $name of $::env(CHECK_PINS_DEF) is missing"
+            incr moved
+        } elseif {[dict get $here $name] ne $shape} {
+            if {$moved < 10} {
+                fail "port $name differs from $::env(CHECK_PINS_DEF): [dict get $here $name] against $shape"
+            }
+            incr moved
+        }
+    }
+    foreach name [dict keys $here] {
+        if {![dict exists $frozen $name]} {
+            fail "port $name is not in $::env(CHECK_PINS_DEF)"
+            incr moved
+        }
+    }
+    if {[dict size $frozen] == 0} {
+        fail "no signal port read from $::env(CHECK_PINS_DEF)"
+    } elseif {$moved > 0} {
+        fail "$moved ports differ from $::env(CHECK_PINS_DEF)"
+    } else {
+        pass "[dict size $frozen] ports equal those of $::env(CHECK_PINS_DEF) in layer, shape and place"
+    }
+}
+
 if {$failures > 0} {
     puts "CHECK FAILED: $failures"
     exit 1

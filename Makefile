@@ -28,10 +28,11 @@ function:
 # WHOLE SIGN-OFF
 # Rebuilds every stage whose inputs changed, from synthesis to the GDS and the views, runs
 # the sign-off command, then the project's own checks on the final netlist and layout;
-# then the same for the ECO of release 1.1 on release 1.0's database.
-.PHONY: signoff signoff_release_1_0 signoff_eco final_checks
+# then the same for the ECO of release 1.1 on release 1.0's database, and for the 950 MHz
+# grade of release 2.0.
+.PHONY: signoff signoff_release_1_0 signoff_eco signoff_grade final_checks
 # A run that renews runs/signoff.csv is made with SIGNOFF_FLAGS=--record.
-signoff: signoff_release_1_0 signoff_eco
+signoff: signoff_release_1_0 signoff_eco signoff_grade
 
 signoff_release_1_0: gds views signoff/$(DESIGN).power.toml
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -41,6 +42,11 @@ signoff_eco: signoff_release_1_0
 	$(MAKE) --no-print-directory eco
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco_checks eco_paths
+
+signoff_grade: signoff_eco
+	$(MAKE) --no-print-directory grade
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory grade_checks
 
 final_checks: $(FLOW_DIR)/final/$(FLOW_DESIGN).odb
 	$(MAKE) --no-print-directory own_checks CHECK_STAGE=final
@@ -64,7 +70,8 @@ placed_checks: check_floorplan check_floorplan_bad check_slvt check_slvt_bad own
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := function eco_function place placed_equivalence early placed_checks
+CI_STEPS := function eco_function place placed_equivalence early placed_checks \
+            grade_bench grade_place grade_placed_equivalence grade_early grade_placed_checks
 
 .PHONY: test $(addprefix ci-,$(CI_STEPS))
 test:

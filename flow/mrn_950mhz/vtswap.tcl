@@ -6,11 +6,24 @@
 # swap stops when no path misses the target, when no cell is left to swap on the failing
 # paths, or at the share of SLVT that the settings allow, under the specification's 25%.
 # Repair after this stage keeps SLVT out (set_dont_use of 1.0), so the count can only fall.
+#
+# The same swap runs again on the routed database (vtswap_routed.tcl) with extracted
+# parasitics: a change of flavour keeps footprint and pins, so no wire moves. There a cell
+# whose output has less hold slack than vtswap_hold_guard stays as it is, since a faster
+# cell there would call for hold buffers on a path with little setup slack.
 source flow/mrn/setup.tcl
-load_design vtswap
-estimate_parasitics -placement
+if {![info exists vtswap_stage]} {
+    set vtswap_stage vtswap
+}
+load_design $vtswap_stage
+if {$vtswap_stage eq "vtswap"} {
+    estimate_parasitics -placement
+} else {
+    extract_parasitics -ext_model_file $rcx_rules -for_timing
+    set vtswap_target $vtswap_routed_target
+}
 
-set dir [stage_dir vtswap]
+set dir [stage_dir $vtswap_stage]
 file mkdir $dir
 
 # FLAVOURS
@@ -119,7 +132,7 @@ for {set round 1} {$round <= $vtswap_rounds} {incr round} {
                 set master [get_property $inst ref_name]
                 if {[dict exists $chosen $name]} {
                     set covered [expr {$covered + [lindex [dict get $chosen $name] 2]}]
-                } elseif {[swappable $master]} {
+                } elseif {[swappable $master] && ($vtswap_stage eq "vtswap" || [get_property $pin slack_min] >= $vtswap_hold_guard)} {
                     lappend gains [list $inst $master [expr {($arrival - $previous) * $swap_share([flavour_of $master])}]]
                 }
             }
@@ -169,5 +182,9 @@ flow_note "swap:\n[exec cat $dir/summary_swap.txt]"
 
 # CHECKS AND REPORTS
 check_placement
-report_stage vtswap
-save_stage vtswap {odb def verilog}
+report_stage $vtswap_stage
+if {$vtswap_stage eq "vtswap"} {
+    save_stage vtswap {odb def verilog}
+} else {
+    save_stage $vtswap_stage {odb}
+}

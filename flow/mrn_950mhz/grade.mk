@@ -14,7 +14,7 @@ GRADE_PINS     := flow/$(GRADE)/pins_1_1.tcl
 GRADE_PERIOD_NS := 1.052
 GRADE_NETLIST  := $(GRADE_DIR)/synth/$(FLOW_DESIGN).v
 GRADE_ENV      := FLOW_DIR=$(GRADE_DIR) FLOW_NETLIST=$(GRADE_NETLIST) FLOW_SDC=$(GRADE_SDC) FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS)
-GRADE_COMMON   := $(GRADE_PINS) flow/mrn/setup.tcl $(wildcard flow/lib/*.tcl) $(wildcard $(PNR_HOOKS)/*.tcl) $(GRADE_SDC) $(GRADE_SETTINGS) \
+GRADE_COMMON   := $(GRADE_PINS) flow/$(GRADE)/settings.tcl flow/mrn/setup.tcl $(wildcard flow/lib/*.tcl) $(wildcard $(PNR_HOOKS)/*.tcl) $(GRADE_SDC) $(GRADE_SETTINGS) \
                   $(GRADE_DIR)/design.json
 GRADE_STAGES   := floorplan swap gplace stitch place plan vtswap clock repair groute droute vtswap_routed eco fill final
 
@@ -214,3 +214,37 @@ grade_flavours: $(GRADE_DIR)/final/$(FLOW_DESIGN).odb
 	    $(PNR) -log $(ECO_DIR)/final/flavours.log flow/$(GRADE)/flavours.tcl > /dev/null
 	@echo "950 MHz grade:"; cat $(GRADE_DIR)/final/flavours.txt
 	@echo "release 1.1:"; cat $(ECO_DIR)/final/flavours.txt
+
+# PICTURE
+# The routed grade, cells only, SLVT cells and the planned nets' cells highlighted.
+.PHONY: grade_picture
+grade_picture: runs/$(GRADE).png
+
+runs/$(GRADE).png: $(GRADE_DIR)/final/$(FLOW_DESIGN).odb flow/$(GRADE)/picture.tcl
+	@mkdir -p $(GRADE_DIR)/picture
+	PICTURE_DEF=$(GRADE_DIR)/final/$(FLOW_DESIGN).def PICTURE_OUT=$(GRADE_DIR)/picture/$(GRADE).png QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_splash -exit flow/$(GRADE)/picture.tcl > $(GRADE_DIR)/picture/log.txt 2>&1
+	convert $(GRADE_DIR)/picture/$(GRADE).png -resize 500x -colors 64 PNG8:$@
+
+# TRIAL AND NAMED PATHS
+# The trial places the grade's netlist by the stages of 1.0 on the frozen floorplan
+# (build/mrn_950mhz_trial). grade_paths writes the named paths (flow/mrn_950mhz/paths.tcl)
+# of the trial's placement and of the grade's placed, swapped and final stages.
+.PHONY: grade_trial grade_paths
+grade_trial:
+	$(MAKE) --no-print-directory build/$(GRADE)_trial/place/$(FLOW_DESIGN).odb GRADE_DIR=build/$(GRADE)_trial \
+	    GRADE_SETTINGS=flow/$(GRADE)/trial.tcl
+
+# $(1) folder, $(2) settings, $(3) stage
+define grade_named_paths
+PATHS_STAGE=$(3) FLOW_DIR=$(1) FLOW_NETLIST=$(GRADE_NETLIST) FLOW_SDC=$(GRADE_SDC) FLOW_GRADE_SETTINGS=$(2) \
+	    $(PNR) -log $(1)/$(3)/named_paths.log flow/$(GRADE)/paths.tcl > /dev/null
+endef
+
+grade_paths: grade_trial $(GRADE_DIR)/final/$(FLOW_DESIGN).odb
+	$(call grade_named_paths,build/$(GRADE)_trial,flow/$(GRADE)/trial.tcl,place)
+	$(call grade_named_paths,$(GRADE_DIR),$(GRADE_SETTINGS),plan)
+	$(call grade_named_paths,$(GRADE_DIR),$(GRADE_SETTINGS),vtswap)
+	$(call grade_named_paths,$(GRADE_DIR),$(GRADE_SETTINGS),droute)
+	$(call grade_named_paths,$(GRADE_DIR),$(GRADE_SETTINGS),vtswap_routed)
+	$(call grade_named_paths,$(GRADE_DIR),$(GRADE_SETTINGS),final)

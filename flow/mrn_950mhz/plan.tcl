@@ -77,6 +77,8 @@ proc pin_location {bterm} {
     return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# A new net's name is never an instance's: the sign-off's netlist reader refuses a
+# cell and a signal of one name.
 proc new_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     if {$net eq "NULL"} {
@@ -143,7 +145,7 @@ if {$ready_from ne "NULL" && [is_inverter [$ready_from getInst]]} {
     set ready_note "the complement from [[$ready_from getInst] getName]'s input"
 } else {
     set inverter [odb::dbInst_create $block [master INVx2_ASAP7_75t_L] cfg_req_ready_inverse]
-    set ready_complement [new_net cfg_req_ready_inverse]
+    set ready_complement [new_net cfg_req_ready_inverse_net]
     [input_iterm $inverter] connect $ready_side
     [output_iterm $inverter] connect $ready_complement
     lassign [[$ready_from getInst] getLocation] x y
@@ -156,7 +158,7 @@ if {$reset_inversions % 2} {
     set feed_master [master INVx13_ASAP7_75t_SL]
 }
 set feed [odb::dbInst_create $block $feed_master rst_n_feed]
-set feed_net [new_net rst_n_feed]
+set feed_net [new_net rst_n_feed_net]
 [input_iterm $feed] connect $reset_net
 [output_iterm $feed] connect $feed_net
 set gate_net [$gate_output getNet]
@@ -190,7 +192,7 @@ put $feed [expr {$reset_x + 1.0}] $reset_y
 $ready_buffer swapMaster [master BUFx4f_ASAP7_75t_SL]
 put $ready_buffer $ready_x [expr {$ready_y - 1.0}]
 put $nor [expr {$ready_x - 1.0}] [expr {$ready_y - 1.0}]
-set_net_routing -layers M6-M7 [get_nets rst_n_feed]
+set_net_routing -layers M6-M7 [get_nets rst_n_feed_net]
 foreach inst [list $feed $nor $ready_buffer] {
     $inst setDoNotTouch 1
 }
@@ -200,7 +202,7 @@ foreach net [list $feed_net $gate_net [$ready_port getNet]] {
 puts $record "feedthrough rst_n -> cfg_req_ready"
 puts $record "  [$feed getName] [$feed_master getName] at the rst_n pin ([format %.1f $reset_x], [format %.1f $reset_y]) um, in place of $reset_inversions inversions; $dropped repeaters without loads removed"
 puts $record "  cfg_req_ready_gate NOR2x2_ASAP7_75t_SL in place of $old_gate, with [$ready_buffer getName] BUFx4f_ASAP7_75t_SL, at the cfg_req_ready pin ([format %.1f $ready_x], [format %.1f $ready_y]) um; ready side: $ready_note"
-puts $record "  net rst_n_feed on M6-M7, [format %.1f [expr {abs($ready_x - $reset_x) + abs($ready_y - $reset_y)}]] um between the pins"
+puts $record "  net rst_n_feed_net on M6-M7, [format %.1f [expr {abs($ready_x - $reset_x) + abs($ready_y - $reset_y)}]] um between the pins"
 
 # PLANNED TREE: RN_FLUSH
 # Every sink that rn_flush reaches through repeaters, with its parity.
@@ -234,7 +236,7 @@ foreach inst $repeaters {
 # of cells flush_group_um wide, so that each group is one local net.
 lassign [pin_location $flush_port] flush_x flush_y
 set root [odb::dbInst_create $block [master BUFx12f_ASAP7_75t_SL] rn_flush_root]
-set root_net [new_net rn_flush_root]
+set root_net [new_net rn_flush_root_net]
 [input_iterm $root] connect $flush_net
 [output_iterm $root] connect $root_net
 put $root [expr {$flush_x + 1.0}] $flush_y
@@ -265,7 +267,7 @@ foreach key [lsort [array names groups]] {
         set group_master [master BUFx4f_ASAP7_75t_SL]
     }
     set driver [odb::dbInst_create $block $group_master rn_flush_group$index]
-    set net [new_net rn_flush_group$index]
+    set net [new_net rn_flush_group${index}_net]
     [input_iterm $driver] connect $root_net
     [output_iterm $driver] connect $net
     foreach member $members {

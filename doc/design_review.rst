@@ -12,7 +12,9 @@ alone, and nothing was run for them. The macro clock gates, added after the firs
 full pass for the static IR drop, were worked through the same way (CG-1 to
 CG-5), and so was the power grid that the drop called for (PG-1). The
 strict-confidence field of release 1.1 and its gate-level change were worked
-through from the patched specification, RTL and ECO script (SC-1 to SC-7).
+through from the patched specification, RTL and ECO script (SC-1 to SC-7). The 950 MHz
+grade of release 2.0 was worked through from the plan's timing budget (SG-1 to SG-5), and
+the faults that its runs found are the rows after them (SG-6 to SG-9).
 
 The last column names what covers each row. Testbench runs are ``+test=NAME``,
 and a directed case prints ``CASE name ok``. Results are in runs/, not here.
@@ -358,6 +360,94 @@ and a directed case prints ``CASE name ok``. Results are in runs/, not here.
        has no hit while BIST runs.
      - ``+test=mbist`` on the patched RTL and, in sign-off ``gatesim``, on the
        ECO's netlist (1,286 cycles, run eco3).
+   * - SG-1
+     - budgets
+     - high
+     - The plan counted on LVT as a new lever, but release 1.0 already mixed LVT and
+       RVT, with SLVT barred. The only new threshold lever is SLVT, about 15% on cell
+       delay over LVT, which does not give the 176 ps that 1 GHz costs on a 24-cell
+       path.
+     - Grade lowered to 950 MHz (1.052 ns, 124 ps shorter). SLVT comes in as swap
+       stages of the grade (after placement and on the routed database), with the
+       count held within 25% of the cells; repair adds no SLVT.
+     - Placed timing at SS before and after the swap, SLVT share and the gain on the
+       worst paths: runs/speed_grade_950.rst (runs grade-trial, grade-t6).
+   * - SG-2
+     - budgets
+     - high
+     - The P5 tracker update (+29 ps at placement in 1.0, a loop through the tracker's
+       own state) loses the whole period change and is the worst register-to-register
+       path. Useful skew cannot help a loop.
+     - The tracker update is the first named risk. ``TRACKER_DEPTH`` stays 48; its
+       levers are SLVT, sizing and placement; no restructuring was needed.
+     - Named tracker paths at placement and sign-off in runs/speed_grade_950.rst; the
+       locked bench on the grade's RTL and netlist (sign-off ``bench``, ``gatesim``).
+   * - SG-3
+     - budgets
+     - high
+     - A draft scaled every port budget by 1.000/1.176, as if each neighbour sped up in
+       proportion; a neighbour's clock to output and wires do not shrink.
+     - The locked budgets stay those of 850 MHz, and the inside of every port path
+       loses the full 124 ps.
+     - Sign-off ``slack`` and ``sdc`` in func and mbist at 1.052 ns; make's
+       ``grade_sdc_check`` holds the grade's SDCs equal to 850 MHz's but for the
+       period.
+   * - SG-4
+     - budgets
+     - high
+     - The ECO's patched design file keeps ``period_ns`` 1.176, so the bench and the
+       workload activity behind power and IR would run at 850 MHz while the SDC says
+       1.052 ns.
+     - The grade has its own design file, made by make from the ECO's, with
+       ``period_ns`` and ``target_ns`` 1.052.
+     - Sign-off ``bench`` and ``power`` of the grade.
+   * - SG-5
+     - budgets
+     - low
+     - The comment in the limits read ``cells`` as a ceiling, while the size check
+       allows 1.5 times the setting.
+     - Value kept at twice the planned 48,000; the fixed outline bounds growth.
+     - Synthesized and placed counts against 1.1's in runs/speed_grade_950.rst.
+   * - SG-6
+     - budgets
+     - high
+     - Found in the trial: the ``rst_n`` to ``cfg_req_ready`` path, pin to pin across
+       130 um, has 127 ps at 1.052 ns, and the clock derate on the budgets' reference
+       register takes some 40 ps more; it came out at -46.5 ps at placement and
+       -36.8 ps routed, with every other path met. Dropping the port buffer failed the
+       sign-off check that every port has a buffer.
+     - A planned net: an SLVT inverter at the ``rst_n`` pin, one wire on M6 and M7,
+       and an SLVT NOR2 of the complements with an SLVT port buffer at the
+       ``cfg_req_ready`` pin, kept from repair.
+     - Sign-off ``slack`` and ``electrical`` of the grade; named path in
+       runs/speed_grade_950.rst.
+   * - SG-7
+     - layout
+     - medium
+     - Found in the first routes: the detailed router ended its first call with 291 to
+       378 violations at the macros' pins (DRT-9910), where release 1.0 closed in one.
+     - The droute stage calls the router again while violations are left, up to three
+       calls; 1.0's and 1.1's layouts are unchanged, since their first call closes.
+     - Sign-off ``routing`` and ``drc`` of the grade; 1.0's and 1.1's DEFs byte for
+       byte in the release run.
+   * - SG-8
+     - floorplan
+     - high
+     - Found in the grade's pin order: the floorplan's pin placer, given the grade's own
+       netlist, put ``ls_``, ``rt_`` and ``scan_out`` pins up to 10 um from 1.1's, so the
+       grade would not drop into 1.1's place.
+     - The grade's floorplan takes 1.1's ports from a file written from 1.1's routed DEF
+       (flow/mrn_950mhz/pins_1_1.tcl).
+     - Sign-off ``frozen`` (ports, pins, pin order, outline); the floorplan check with
+       the frozen ports (seen failing with one pin moved); ``grade_pin_order``.
+   * - SG-9
+     - budgets
+     - medium
+     - Found in run grade-t5: the SLVT swap on the routed database took some ends'
+       hold under the ECO's margin, and the ECO's 841 hold buffers, once routed, cost
+       the tracker update 60 ps of setup.
+     - The routed swap leaves cells whose output has under 25 ps of hold slack.
+     - Run grade-t6 and the sign-off of the grade.
 
 We did not add a load-store input carrying its own store-queue result into the
 confirm (DR-2). The unit's verify is table based by design, and the ordering

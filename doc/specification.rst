@@ -465,3 +465,57 @@ A minimum input delay of 0 costs only clock skew and hold time at the port
 registers, because the budgets count from the mean arrival.
 
 At most 25% of the cells are SLVT, counted in each run record.
+
+Timing budget of the 950 MHz grade
+==================================
+
+Release 2.0 is the same block, with release 1.1's function, closed at 950 MHz
+(1.052 ns at SS, 0.63 V, 100 C) as a second implementation that takes 1.1's place in
+the core: the same outline, ports, pin positions and pin order. The uncertainty (35 ps
+setup, 8 ps hold), the derates and the port budgets of 850 MHz stay, because a
+neighbour's launch, clock to output and wires to our pins do not shrink with our
+period. Each stage therefore loses the whole 124 ps:
+
+===========================  ============================  =======================
+stage kind                   fixed costs                   left for logic and wire
+===========================  ============================  =======================
+register to register         75 + 25 + 10 ps               about 856 ps
+register to macro pin        75 + 55 (setup) + 10 ps       about 826 ps, less hold
+                                                           buffers on the pin
+macro to row register        240 (read) + 25 + 10 ps       about 701 ps, wire only
+===========================  ============================  =======================
+
+==================  ========================  =====================================
+edge                inside the block          path
+==================  ========================  =====================================
+west (``rn_``)      1,017 - 420 = 597 ps      pin, hash XOR, P0 register
+east (``ls_``)      1,017 - 600 = 417 ps      pin to V0, W0, T0 registers
+south (``rt_``)     1,017 - 530 = 487 ps      pin to F0 registers
+north (``cfg_``)    1,017 - 470 = 547 ps      pin to request register
+bus (``ldb_``)      1,017 - 590 = 427 ps      pin to stage 1, stage 2 to pin
+==================  ========================  =====================================
+
+The path from the ``rst_n`` pin to ``cfg_req_ready`` has 1,017 - 420 - 470 = 127 ps.
+Both of its budgets count from the clock at one reference register, which sign-off
+times late at the input and early at the output: with about 290 ps of insertion at
+SS, the 5% derates take some 40 ps more, and about 86 ps are left for a path of
+about 130 um between the pins on the west and north edges. The grade builds this
+path by plan after placement: an SLVT inverter at the ``rst_n`` pin drives one
+wire on M6 and M7 to an SLVT NOR2 of the two complements beside the
+``cfg_req_ready`` pin, whose port buffer is SLVT too. The reset tree keeps its own
+input buffer.
+
+``rn_flush`` gates the P0 slots, the P4 output valids and the ring writes in the
+cycle that it arrives. The grade gives it a planned tree: an SLVT buffer at the
+pin and one SLVT driver for each group of its sinks, at the group's centre.
+
+The P5 tracker update is a loop through the tracker's own state (24 cells from an
+entry tag to ``free_count``, ``entry_valid`` and the counts), so useful skew cannot
+help it, and ``TRACKER_DEPTH`` stays 48. Its levers are SLVT, sizing and placement.
+SLVT (NAND2x1 at SS with 20 ps of slew and about 3 fF: 19.8 ps, against 23.4 ps in
+LVT and 29.3 ps in RVT) comes in as a swap stage of the grade after placement, on the
+paths that miss a target slack, and again on the routed database ahead of the ECO
+stage; repair adds no SLVT. At most 25% of the cells are SLVT.
+
+Hold, with SLVT, is checked at FF and SS as for 850 MHz, with the macros' 50 ps
+and the ``scan_en`` hold of the shift mode.

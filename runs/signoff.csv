@@ -18,6 +18,29 @@ mrn,setup_slack_ns,0.034733
 mrn,synth_cells,46493
 mrn,timed_endpoints,46679
 mrn,wire_length_um,556158
+mrn_950mhz,bench_mbist_clean_cycles,1286
+mrn_950mhz,bench_mbist_cycles,1286
+mrn_950mhz,bench_predict_latency_cycles,5
+mrn_950mhz,bench_predictions_per_cycle,4
+mrn_950mhz,bench_predictions_per_cycle_strict,4
+mrn_950mhz,bench_remaps_per_cycle,3
+mrn_950mhz,bench_remaps_per_cycle_strict,3
+mrn_950mhz,bench_verifies_per_cycle,3
+mrn_950mhz,bench_verifies_per_cycle_strict,3
+mrn_950mhz,bench_verify_latency_cycles,4
+mrn_950mhz,cell_area_um2,7409.75
+mrn_950mhz,core_area_um2,20831.9
+mrn_950mhz,die_area_um2,21499.1
+mrn_950mhz,die_aspect,2
+mrn_950mhz,excepted_endpoints,0
+mrn_950mhz,exceptions,3
+mrn_950mhz,hold_slack_ns,0.006379
+mrn_950mhz,period_ns,1.052
+mrn_950mhz,power_mw,51.7055
+mrn_950mhz,setup_slack_ns,0.015851
+mrn_950mhz,synth_cells,47044
+mrn_950mhz,timed_endpoints,46693
+mrn_950mhz,wire_length_um,581788
 mrn_eco1,bench_mbist_clean_cycles,1286
 mrn_eco1,bench_mbist_cycles,1286
 mrn_eco1,bench_predict_latency_cycles,5

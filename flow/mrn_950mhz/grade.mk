@@ -134,6 +134,7 @@ grade_views: grade_layout
 grade: grade_layout grade_views
 
 # PLACED GRADE
+# Equivalence takes its reference from the patched RTL, as the grade's synthesis does.
 # The placed DEF of the grade is that of the SLVT swap: placed, with its planned nets and
 # its SLVT cells.
 GRADE_PLACED   := $(GRADE_DIR)/vtswap/$(FLOW_DESIGN)
@@ -141,7 +142,8 @@ GRADE_PLACED   := $(GRADE_DIR)/vtswap/$(FLOW_DESIGN)
 grade_place: $(GRADE_PLACED).odb
 
 grade_placed_equivalence: $(GRADE_PLACED).odb
-	$(MAKE) --no-print-directory eqcheck SYNTH_DIR=$(GRADE_DIR)/synth EQCHECK_NETLIST=$(GRADE_PLACED).v \
+	$(MAKE) --no-print-directory eqcheck SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_SDC=$(GRADE_SDC) \
+	    SYNTH_SOURCES="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" EQCHECK_NETLIST=$(GRADE_PLACED).v \
 	    EQCHECK_STAGES=$(GRADE_DIR)/synth/stages EQCHECK_DIR=$(GRADE_DIR)/vtswap/eqcheck EQCHECK_IGNORED_CELLS=TAPCELL_ASAP7_75t_R
 
 grade_early: $(GRADE_PLACED).odb
@@ -206,14 +208,11 @@ grade_frozen_pins_check: $(ECO_DIR)/final/$(FLOW_DESIGN).odb
 	diff $(GRADE_PINS) $(GRADE_DIR)/pins_1_1.tcl
 
 # FLAVOURS
-# Cells and leakage by threshold flavour on the final databases of the grade and of 1.1.
+# Cells and leakage by threshold flavour in the final DEFs of the grade and of 1.1.
 .PHONY: grade_flavours
 grade_flavours: $(GRADE_DIR)/final/$(FLOW_DESIGN).odb
-	$(GRADE_ENV) $(PNR) -log $(GRADE_DIR)/final/flavours.log flow/$(GRADE)/flavours.tcl > /dev/null
-	FLOW_DIR=$(ECO_DIR) FLOW_NETLIST=$(ECO_DIR)/synth/$(FLOW_DESIGN).v FLOW_SDC=$(FLOW_SDC) \
-	    $(PNR) -log $(ECO_DIR)/final/flavours.log flow/$(GRADE)/flavours.tcl > /dev/null
-	@echo "950 MHz grade:"; cat $(GRADE_DIR)/final/flavours.txt
-	@echo "release 1.1:"; cat $(ECO_DIR)/final/flavours.txt
+	tclsh flow/$(GRADE)/flavours.tcl $(GRADE_DIR)/final/$(FLOW_DESIGN).def $(GRADE_DIR)/final/flavours.txt
+	tclsh flow/$(GRADE)/flavours.tcl $(ECO_DIR)/final/$(FLOW_DESIGN).def $(ECO_DIR)/final/flavours.txt
 
 # PICTURE
 # The routed grade, cells only, SLVT cells and the planned nets' cells highlighted.

@@ -120,11 +120,14 @@ operations are issued in cycles c+2 to c+1281. The last read is compared two cyc
 after it is issued and folded into the fail bits one cycle later, so busy is 1 in
 cycles c+2 to c+1284 and done reads 1 from c+1285. A BIST_STATUS read that executes
 there is answered from c+1286, so the first response that shows done is valid 1,286
-cycles after the start is accepted (1.51 us at 850 MHz). The testbench polls
+cycles after the start is accepted (1.51 us at 850 MHz, 1.35 us at 950 MHz). The testbench polls
 BIST_STATUS back to back and measured exactly 1,286 cycles in run ``full6``, with the
 macro clock gates (commit ``0f19ee9``), and again on release 1.1 (run eco3 and its
 release run). The ECO of 1.1 adds no BIST logic, and BIST neither reads nor writes
-``CTRL.strict_confidence``. The specification's limit is 12,000 cycles.
+``CTRL.strict_confidence``. The 950 MHz grade of release 2.0 has the same BIST logic,
+and its bench measured 1,286 cycles at 1.052 ns, in the gate-level runs of its
+synthesized and final netlists too (run grade-s3). The specification's limit is 12,000
+cycles.
 
 Traffic during the test
 -----------------------

@@ -269,3 +269,38 @@ The block is flat, so its sign-off timing is flat timing of the whole block with
 parasitics. A chip that reads the block through its Liberty leaves out the paths inside
 it, which the block's sign-off covers. A flat chip run reads ``mrn.v`` and the corner's
 SPEF at the block's instance path.
+
+Release 2.0: the 950 MHz grade
+==============================
+
+Release 2.0 adds a second implementation of release 1.1, closed at 950 MHz, that drops
+into the same place in the core: the outline (103.68 x 207.36 um), the ports, the pin
+positions and the Pin order of 1.1 (sign-off ``frozen``: 0 changes to ports, pins, pin
+order and outline; ``make grade_pin_order`` finds every pin table of doc/pin_order.rst
+equal). Its function is 1.1's, including CTRL.strict_confidence. Figures are from the
+grade's sign-off, run grade-s3 (runs/speed_grade_950.rst); those that rest on the macros'
+typical-only views are estimates.
+
+- Clock: ``clk`` at 1.052 ns in func and mbist, 10 ns in shift; uncertainty 35 ps setup and
+  8 ps hold. Mean insertion at SS 283.0 ps (flow's final stage), port registers within
+  10.6 ps of the mean at SS (30 ps allowed), clock-pin slew 27.2 ps at TT.
+- Port budgets: those of 850 MHz (``rn_`` 420 ps, ``ls_`` 600, ``rt_`` 530, ``cfg_`` 470,
+  ``ldb_`` 590, others 420; 4.0 ns in shift), against the mean clock arrival as for 1.1.
+  The inside of each port path is 124 ps shorter (Specification, Timing budget of the
+  950 MHz grade). The ``rst_n`` to ``cfg_req_ready`` path keeps +39.0 ps of setup and
+  +32.7 ps of hold at sign-off.
+- Constraints: ``constraints/mrn_950mhz_func.sdc``, ``_shift.sdc`` and ``_mbist.sdc``,
+  equal to 850 MHz's but for the period (``make grade_sdc_check``).
+- Power: 51.71 mW at the workload (TT, the bench's workload test at 1.052 ns, macro power
+  of 1.79 and 0.79 mW from the limits), against 46.44 mW for 1.1. SLVT is 427 cells (0.74%)
+  and about 28% of the leakage at TT. Static IR drop 1.66% on VDD and 1.72% on VSS on 1.1's
+  grid and bumps, so the bump plan above holds unchanged.
+- Scan: 16 chains of 354 to 355 flops, stitched on the grade's own placement: the chains'
+  order differs from 1.1's, the scan ports do not. ``scan_en`` is timed in shift; its least
+  hold is +6.4 ps at FF.
+- Views: ``make grade`` writes the same set as ``make views`` from the grade's final
+  database into ``build/mrn_950mhz/views`` (``mrn.gds``, ``mrn.lef``, ``mrn_ss.lib``,
+  ``_tt``, ``_ff``, ``mrn.v``, the SPEF of each corner and ``mrn_<mode>_<corner>.sdc``
+  from the grade's SDCs), each Liberty corner in a session of its own, and checks them as
+  for 1.0. The LEF has 1.1's size and pins. Clock to output at SS on ``rn_pred_valid[0]``
+  is 427.0 ps.

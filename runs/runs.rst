@@ -220,3 +220,123 @@ runs that decided something are beside this table.
      - 0
      - 51.90%
      - release.rst
+   * - grade-trial-1
+     - ``a001886``
+     - 950 MHz trial, to detailed route (flow)
+     - -36.8
+     - -36.8
+     - +12.7
+     - --
+     - 378 router
+     - 52.30%
+     - speed_grade_950.rst
+   * - grade-t2
+     - between ``a001886`` and ``08a7532``
+     - planned nets, swap +25, routed (flow)
+     - -20.6
+     - -78.8
+     - +5.3
+     - --
+     - 291 router
+     - 52.27%
+     - speed_grade_950.rst
+   * - grade-dr2
+     - on grade-t2's database
+     - a second detailed-route call
+     - --
+     - --
+     - --
+     - --
+     - 0 router
+     - --
+     - speed_grade_950.rst
+   * - grade-t3
+     - between ``08a7532`` and ``37b1101``
+     - droute calls; sign-off slack, electrical
+     - +8.3 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - --
+     - 0 router; electrical failed (port buffer)
+     - 52.27%
+     - speed_grade_950.rst
+   * - grade-a2
+     - exploration, 7 threads
+     - swap +60, final (flow)
+     - +3.3
+     - 0
+     - +10.7
+     - --
+     - 0 router
+     - --
+     - speed_grade_950.rst
+   * - grade-t4
+     - between ``841872b`` and ``37b1101``
+     - frozen ports, NOR feedthrough, final (flow)
+     - -26.8
+     - -159.3
+     - +8.7
+     - 0
+     - 0 router
+     - --
+     - speed_grade_950.rst
+   * - grade-t5
+     - as grade-t4
+     - routed SLVT swap, final (flow)
+     - -61.8
+     - -806.1
+     - +8.9
+     - 0
+     - 0 router
+     - --
+     - speed_grade_950.rst
+   * - grade-t6
+     - ``37b1101``
+     - routed swap with hold guard; sign-off slack, electrical
+     - +18.4
+     - 0
+     - +6.4 (shift)
+     - 0
+     - 0 router
+     - --
+     - speed_grade_950.rst
+   * - grade-s1
+     - ``37b1101``
+     - whole sign-off of grade-t6
+     - --
+     - --
+     - --
+     - --
+     - 8 checks stopped (net names)
+     - --
+     - speed_grade_950.rst
+   * - grade-t7
+     - ``4ef46f0``
+     - net names; flow figures equal grade-t6's
+     - -0.7 (flow)
+     - -0.7
+     - +8.7 (flow)
+     - 0
+     - 0 router
+     - --
+     - speed_grade_950.rst
+   * - grade-s2
+     - ``4ef46f0``
+     - whole sign-off of grade-t7
+     - +15.9
+     - 0
+     - +15.1, +6.4 (shift)
+     - 0
+     - 0
+     - --
+     - speed_grade_950.rst
+   * - grade-s3
+     - ``4ef46f0``
+     - whole sign-off, --record
+     - +15.9
+     - 0
+     - +15.1, +6.4 (shift)
+     - 0
+     - 0
+     - --
+     - speed_grade_950.rst

@@ -1,3 +1,39 @@
+Release 2.0
+===========
+
+The release run of 2.0 was made on a clean clone of commit ``1262af1``, made beside the
+locked limits, with an empty build folder and an empty home folder: ``make signoff``
+(8 threads). It rebuilt release 1.0, signed it off and ran its own checks, built and
+signed off 1.1's ECO on that database with its checks, then built the 950 MHz grade from
+synthesis to the GDS and its views, signed it off and ran the grade's checks. It took 100
+minutes (a CI run of the same tree ran beside it for 13 of them) and ended::
+
+    SIGNOFF PASS mrn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_950mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock`` was judged and passed in all three; ``record`` passed with 21, 25 and 25 items.
+The final DEFs are byte for byte those of the working build: 1.0 ``c0e444c9...``, 1.1
+``8f325075...`` (as in the release runs of 1.0 and 1.1) and the grade ``a31240df...``
+(run grade-t7). The grade's sign-off figures equal run grade-s3's (setup +15.9 ps, hold
++6.4 ps in shift, 51.71 mW), which the README gives. The own checks passed on all three
+layouts: scan flush, the four-state reset runs, BIST paths, SLVT (0%, 0%, 0.74%), the
+floorplan check (1.1's also failing on a cut chain; the grade's with 1.1's 1,559 ports
+frozen), the grade's Pin order tables equal to 1.1's, and the committed frozen-port file
+equal to one written from this build's 1.1 DEF.
+
+``signoff run signoff/mrn_950mhz.toml --release`` on the same build ended::
+
+    SIGNOFF PASS mrn_950mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release bars found nothing open (the project's tb/pending is empty). The run took
+37 minutes.
+
+The continuous-integration run of ``d6c1d81`` on a clean clone passed: 11 passed,
+0 failed, in 12 min 46 s, run beside the release run; the run of ``1262af1`` had failed
+the grade's placed equivalence, whose reference was the frozen RTL (fixed in
+``b11c83c``).
+
 Release 1.1
 ===========
 

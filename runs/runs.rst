@@ -340,3 +340,13 @@ runs that decided something are beside this table.
      - 0
      - --
      - speed_grade_950.rst
+   * - release-2.0
+     - ``1262af1``, clean clone beside the lock
+     - whole sign-off, 1.0, the ECO and the grade; --release of the grade
+     - +15.9 (grade), +33.9 (ECO), +34.7 (1.0)
+     - 0
+     - +15.1, +6.4 (shift, grade)
+     - 0
+     - 0
+     - --
+     - release.rst

@@ -73,6 +73,23 @@ export EQCHECK_LIBS EQCHECK_REMOVED_PORTS EQCHECK_WALL_S EQCHECK_IGNORED_CELLS
 eqcheck: $(EQCHECK_NETLIST)
 	tclsh tools/eqcheck.tcl $(EQCHECK_NETLIST) $(EQCHECK_STAGES) $(EQCHECK_DIR)
 
+# A stage outside tools/ proves its netlist through prove_equivalence with tool-neutral
+# names: the netlist, the synthesis folder and sources of its reference, the reference's
+# SDC, a work folder and the cells without a function that the netlist may hold.
+PROVE_NETLIST  ?=
+PROVE_SYNTH_DIR ?= $(SYNTH_DIR)
+PROVE_SOURCES  ?= $(SYNTH_SOURCES)
+PROVE_SDC      ?= $(SYNTH_SDC)
+PROVE_DIR      ?=
+PROVE_IGNORED_CELLS ?=
+
+.PHONY: prove_equivalence
+prove_equivalence:
+	test -n "$(PROVE_NETLIST)" && test -n "$(PROVE_DIR)"
+	$(MAKE) --no-print-directory eqcheck SYNTH_DIR=$(PROVE_SYNTH_DIR) SYNTH_SDC=$(PROVE_SDC) \
+	    SYNTH_SOURCES="$(PROVE_SOURCES)" EQCHECK_NETLIST=$(PROVE_NETLIST) \
+	    EQCHECK_STAGES=$(PROVE_SYNTH_DIR)/stages EQCHECK_DIR=$(PROVE_DIR) EQCHECK_IGNORED_CELLS="$(PROVE_IGNORED_CELLS)"
+
 # The layout's netlist holds tap cells, which have no function and no Liberty view.
 .PHONY: equivalence placed_equivalence
 equivalence: eqcheck

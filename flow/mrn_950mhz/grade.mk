@@ -142,9 +142,9 @@ GRADE_PLACED   := $(GRADE_DIR)/vtswap/$(FLOW_DESIGN)
 grade_place: $(GRADE_PLACED).odb
 
 grade_placed_equivalence: $(GRADE_PLACED).odb
-	$(MAKE) --no-print-directory eqcheck SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_SDC=$(GRADE_SDC) \
-	    SYNTH_SOURCES="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" EQCHECK_NETLIST=$(GRADE_PLACED).v \
-	    EQCHECK_STAGES=$(GRADE_DIR)/synth/stages EQCHECK_DIR=$(GRADE_DIR)/vtswap/eqcheck EQCHECK_IGNORED_CELLS=TAPCELL_ASAP7_75t_R
+	$(MAKE) --no-print-directory prove_equivalence PROVE_SYNTH_DIR=$(GRADE_DIR)/synth PROVE_SDC=$(GRADE_SDC) \
+	    PROVE_SOURCES="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" PROVE_NETLIST=$(GRADE_PLACED).v \
+	    PROVE_DIR=$(GRADE_DIR)/vtswap/equivalence PROVE_IGNORED_CELLS=TAPCELL_ASAP7_75t_R
 
 grade_early: $(GRADE_PLACED).odb
 	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_PLACED).def -j $(SIGNOFF_CORES) --out build/signoff/grade_early

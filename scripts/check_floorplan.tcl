@@ -240,10 +240,122 @@ foreach {prefix side from to} $sides {
     }
 }
 
+# SPARE CELLS
+# A cell is a spare when none of its outputs reaches a load and every input pin but a
+# flop's clock is on a net that a tie cell drives, whatever its name. A tie cell whose nets
+# reach spares alone is a spare too. A cell with its outputs open and some inputs tied,
+# others not, is half tied: an edit left unfinished, which fails.
+proc is_tie {master} {
+    return [expr {[$master getType] in {CORE_TIEHIGH CORE_TIELOW} || [string match TIE* [$master getName]]}]
+}
+
+proc on_tie {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [is_tie [[$other getInst] getMaster]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc has_load {iterm} {
+    set net [$iterm getNet]
+    return [expr {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)}]
+}
+
+set ties {}
+set half_tied {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![info exists has_output($name)]} {
+        set has_output($name) 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+                set has_output($name) 1
+            }
+        }
+    }
+    if {!$has_output($name) || [$master isBlock]} {
+        continue
+    }
+    if {[is_tie $master]} {
+        lappend ties $inst
+        continue
+    }
+    set open 1
+    set tied {}
+    set other {}
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            if {[has_load $iterm]} {
+                set open 0
+                break
+            }
+        } elseif {[$iterm isInputSignal] && !([regexp {^(SDF|DFF|DHL|DLL|ICG)} $name] && $pin eq "CLK")} {
+            if {[on_tie $iterm]} {
+                lappend tied $pin
+            } else {
+                lappend other $pin
+            }
+        }
+    }
+    if {!$open || $tied eq {}} {
+        continue
+    }
+    if {$other eq {}} {
+        set spare([$inst getName]) $name
+    } else {
+        lappend half_tied [list "[$inst getName] ($name)" $tied $other]
+    }
+}
+foreach inst $ties {
+    set alone 1
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load ne $iterm && ![info exists spare([[$load getInst] getName])]} {
+                set alone 0
+            }
+        }
+        if {[llength [[$iterm getNet] getBTerms]] > 0} {
+            set alone 0
+        }
+    }
+    if {$alone} {
+        set spare([$inst getName]) [[$inst getMaster] getName]
+    }
+}
+set spare_masters {}
+foreach {inst master} [array get spare] {
+    dict incr spare_masters $master
+}
+puts "spare cells by their connections: [array size spare]"
+foreach master [lsort [dict keys $spare_masters]] {
+    puts [format "  %-24s %5d" $master [dict get $spare_masters $master]]
+}
+foreach cell [lrange $half_tied 0 9] {
+    lassign $cell inst tied other
+    fail "$inst is half tied with its outputs open: [join $tied {, }] tied, [join $other {, }] not"
+}
+if {[llength $half_tied] > 0} {
+    fail "[llength $half_tied] cells half tied: neither spares nor working cells"
+} else {
+    pass "[array size spare] spare cells by their connections, none half tied"
+}
+
 # SCAN CHAINS
 # Each chain is traced from its scan input through the SI pins, across any buffers and
 # inverters that repair put in, to its scan output. A flop's output also feeds its
-# functional logic, so a branch that reaches no SI pin and no scan output ends there.
+# functional logic, so a branch that reaches no SI pin and no scan output ends there. Each
+# flop's QN and each inverter turns the chain's inversion over.
 proc next_stops {net} {
     set stops {}
     foreach iterm [$net getITerms] {
@@ -255,7 +367,7 @@ proc next_stops {net} {
         } elseif {[regexp {^(BUF|HB|INV)} $master] && [$iterm isInputSignal]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    lappend stops [list through [$out getNet]]
+                    lappend stops [list through [list [$out getNet] [string match INV* $master]]]
                 }
             }
         }
@@ -269,12 +381,18 @@ proc next_stops {net} {
 }
 
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr scan_flops
+        if {[info exists spare([$inst getName])]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
     }
 }
 set lengths {}
+set inversions {}
 set chained 0
 for {set chain 0} {$chain < 16} {incr chain} {
     set term [$block findBTerm scan_in\[$chain\]]
@@ -282,13 +400,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
         fail "scan_in\[$chain\] is missing or drives nothing"
         continue
     }
-    set frontier [list [$term getNet]]
+    set frontier [list [list [$term getNet] 0]]
     set length 0
     set ended ""
     set steps 0
     while {$frontier ne {} && $ended eq "" && $steps < 100000} {
         incr steps
-        set net [lindex $frontier 0]
+        lassign [lindex $frontier 0] net inverted
         set frontier [lrange $frontier 1 end]
         set flops {}
         set ports {}
@@ -312,23 +430,28 @@ for {set chain 0} {$chain < 16} {incr chain} {
                 fail "chain $chain stops at [[lindex $flops 0] getName]"
                 break
             }
-            set frontier [list [$qn getNet]]
+            set frontier [list [list [$qn getNet] [expr {!$inverted}]]]
         } elseif {$ports ne {}} {
             set ended [[lindex $ports 0] getName]
         } else {
-            set frontier [concat $frontier $throughs]
+            foreach through $throughs {
+                lassign $through next inverter
+                lappend frontier [list $next [expr {$inverted ^ $inverter}]]
+            }
         }
     }
     if {$ended ne "scan_out\[$chain\]"} {
         fail "chain $chain from scan_in\[$chain\] ends at '$ended' after $length flops"
     }
     lappend lengths $length
+    lappend inversions [expr {$inverted ? "yes" : "no"}]
     incr chained $length
 }
 if {[llength $lengths] == 16} {
     set shortest [tcl::mathfunc::min {*}$lengths]
     set longest [tcl::mathfunc::max {*}$lengths]
     puts "scan chains: $lengths"
+    puts "scan chains inverting: $inversions"
     if {$shortest == 0 || $longest > 1.1 * $shortest} {
         fail "scan chains of $shortest to $longest flops are not balanced within 10%"
     } else {
@@ -336,9 +459,36 @@ if {[llength $lengths] == 16} {
     }
 }
 if {$chained != $scan_flops} {
-    fail "$chained of $scan_flops scan flops lie on the chains"
+    fail "$chained of $scan_flops scan flops lie on the chains ($spare_flops spare flops left out)"
 } else {
-    pass "every one of $scan_flops scan flops is on a chain"
+    pass "every one of $scan_flops scan flops is on a chain ($spare_flops spare flops left out)"
+}
+
+# With CHECK_PIN_ORDER, a layout that keeps another's scan chains keeps the inversion
+# that the other's Pin order lists for each chain.
+if {[info exists ::env(CHECK_PIN_ORDER)] && $::env(CHECK_PIN_ORDER) ne ""} {
+    set listed {}
+    if {[file isfile $::env(CHECK_PIN_ORDER)]} {
+        foreach line [split [read [open $::env(CHECK_PIN_ORDER)]] \n] {
+            if {[regexp {^\d+\s+scan_in\[\d+\]\s+scan_out\[(\d+)\]\s+\d+\s+(yes|no)$} $line -> out inverting]} {
+                dict set listed $out $inverting
+            }
+        }
+    }
+    if {[dict size $listed] != 16 || [llength $inversions] != 16} {
+        fail "[dict size $listed] chains listed in $::env(CHECK_PIN_ORDER), [llength $inversions] traced"
+    } else {
+        set differ 0
+        for {set chain 0} {$chain < 16} {incr chain} {
+            if {[lindex $inversions $chain] ne [dict get $listed $chain]} {
+                fail "chain $chain inverting [lindex $inversions $chain], $::env(CHECK_PIN_ORDER) lists [dict get $listed $chain]"
+                incr differ
+            }
+        }
+        if {$differ == 0} {
+            pass "every chain inverts as $::env(CHECK_PIN_ORDER) lists"
+        }
+    }
 }
 
 # ROUTING LAYERS

@@ -7,6 +7,8 @@ CHECKS_CELLS       := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_R
                         $(CHECKS_CELL_MODELS)/asap7sc7p5t_$(group).v) $(CHECKS_CELL_MODELS)/empty.v
 CHECKS_MACROS      := models/fakeregfile_128x64.sv models/fakeregfile_32x46.sv
 CHECKS_RTL         := $(sort $(wildcard rtl/*.v))
+# An ECO's list of the spares that it used, one instance and its function a line
+CHECKS_USED_SPARES ?=
 
 .PHONY: own_checks scan_flush scan_flush_bad reset_xcheck reset_xcheck_netlist reset_xcheck_bad \
         check_bist_paths check_bist_paths_bad
@@ -49,7 +51,8 @@ reset_xcheck:
 
 reset_xcheck_netlist: $(CHECKS_DIR)/reset_xcheck_netlist/mrn.v
 	SIMULATE="$(call sim4_netlist_run,$(CHECKS_DIR)/reset_xcheck_netlist/files.f,reset_xcheck_tb)" \
-	    tclsh scripts/reset_xcheck.tcl $(CHECKS_DIR)/reset_xcheck_netlist x $< $(CHECKS_MACROS) $(CHECKS_CELLS)
+	    tclsh scripts/reset_xcheck.tcl $(if $(CHECKS_USED_SPARES),-used $(CHECKS_USED_SPARES)) \
+	    $(CHECKS_DIR)/reset_xcheck_netlist x $< $(CHECKS_MACROS) $(CHECKS_CELLS)
 
 $(CHECKS_DIR)/reset_xcheck_netlist/mrn.v: $(CHECK_NETLIST)
 	$(checks_rvt_copy)

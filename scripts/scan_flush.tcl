@@ -28,12 +28,29 @@ if {![info exists ::env(SIMULATE)] || [string trim $::env(SIMULATE)] eq ""} {
 }
 
 # FLOPS OF THE NETLIST
-set channel [open $netlist]
-set text [read $channel]
-close $channel
-set scan_flops [regexp -all -line {^\s*SDF[HL]\w*\s} $text]
-set plain_flops [regexp -all -line {^\s*DFF\w*\s} $text]
-unset text
+# A spare flop, told by its connections, is on no chain and is not counted. A used spare
+# keeps its name and is counted as any other flop.
+source [file join [file dirname [info script]] netlist.tcl]
+foreach path $models {
+    read_model $path
+}
+read_netlist $netlist
+find_spares
+set scan_flops 0
+set plain_flops 0
+set spare_flops 0
+foreach instance [array names master] {
+    if {![regexp {^(SDF[HL]|DFF)} $master($instance) -> type]} {
+        continue
+    }
+    if {[info exists spare($instance)]} {
+        incr spare_flops
+    } elseif {$type eq "DFF"} {
+        incr plain_flops
+    } else {
+        incr scan_flops
+    }
+}
 if {$scan_flops < $chains} {
     fail "$netlist has $scan_flops scan flops"
 }
@@ -120,6 +137,7 @@ if {[llength $lengths] > 0} {
 if {$plain_flops != 0} {
     lappend problems "$plain_flops flops of the netlist have no scan input"
 }
+puts $report "[array size spare] spare cells by their connections, $spare_flops of them flops, left out"
 puts $report "$cycles shift cycles in $seconds s"
 foreach problem $problems {
     puts $report "fault: $problem"

@@ -151,6 +151,21 @@ module reset_xcheck_tb;
         end
     endtask
 
+    // The reset check, given an ECO's list of used spares, includes a task that reads each
+    // used flop's output by its instance name.
+    task automatic check_used_flop(input string name, input logic value);
+        $display("reset_xcheck: used %s %b", name, value);
+        if ($isunknown(value))
+            fault($sformatf("used %s unknown", name));
+    endtask
+
+`ifdef RESET_XCHECK_USED
+    `include "used_spares.svh"
+`else
+    task automatic check_used();
+    endtask
+`endif
+
     // Inputs of a cycle are set at its falling edge and the outputs read just after.
     task automatic next_cycle();
         @(posedge clk);
@@ -213,6 +228,7 @@ module reset_xcheck_tb;
             check_known();
             check_idle(1'b1);
         end
+        check_used();
 
         $display("reset_xcheck: data %s, %0d cycles, %0d faults", data, cycle, faults);
         if (faults == 0)

@@ -1,0 +1,254 @@
+# Census of the spare cells in a routed DEF: tclsh scripts/spare_census.tcl DEF OUT LEF...
+# A spare is told by its connections: every input but a clock pin on a net that a tie cell
+# drives, and no output on a net. Tie cells whose nets reach spares alone count with them.
+lassign $argv def_file out_file
+set lef_files [lrange $argv 2 end]
+if {$def_file eq "" || $out_file eq "" || $lef_files eq {}} {
+    puts stderr "usage: spare_census.tcl DEF OUT LEF..."
+    exit 2
+}
+
+# PIN DIRECTIONS AND USES FROM THE LEFS
+set directions {}
+set uses {}
+foreach lef $lef_files {
+    set channel [open $lef]
+    set macro ""
+    set pin ""
+    while {[gets $channel line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            MACRO { set macro [lindex $words 1] }
+            PIN { set pin [lindex $words 1] }
+            DIRECTION { dict set directions $macro/$pin [lindex $words 1] }
+            USE { if {$pin ne ""} { dict set uses $macro/$pin [lindex $words 1] } }
+            END { if {[lindex $words 1] eq $pin} { set pin "" } }
+        }
+    }
+    close $channel
+}
+
+# COMPONENTS AND NETS
+set channel [open $def_file]
+set masters {}
+set places {}
+set pins {}
+set section ""
+set net ""
+set units 1000
+while {[gets $channel line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    set first [lindex $words 0]
+    if {$first eq "UNITS"} {
+        set units [lindex $words 3]
+    } elseif {$first eq "DIEAREA"} {
+        set die [list [lindex $words 2] [lindex $words 3] [lindex $words 6] [lindex $words 7]]
+    } elseif {$first in {COMPONENTS NETS SPECIALNETS}} {
+        set section $first
+    } elseif {$first eq "END" && [lindex $words 1] eq $section} {
+        set section ""
+    } elseif {$section eq "COMPONENTS" && $first eq "-"} {
+        set name [lindex $words 1]
+        dict set masters $name [lindex $words 2]
+        set index [lsearch $words PLACED]
+        if {$index < 0} {
+            set index [lsearch $words FIXED]
+        }
+        if {$index >= 0} {
+            dict set places $name [list [lindex $words [expr {$index + 2}]] [lindex $words [expr {$index + 3}]]]
+        }
+    } elseif {$section eq "NETS"} {
+        if {$first eq "-"} {
+            set net [lindex $words 1]
+        }
+        if {$net ne ""} {
+            if {[string first "ROUTED" $line] < 0 && [string first "NEW " $line] < 0} {
+                foreach {all inst pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $line] {
+                    if {$inst ne "PIN" && $inst ne "*" && ![string is integer -strict $inst]} {
+                        lappend pins [list $net $inst $pin]
+                    }
+                }
+            }
+        }
+        if {[string match *\; [lindex $words end]]} {
+            set net ""
+        }
+    }
+}
+close $channel
+if {![info exists die] || [dict size $masters] == 0} {
+    puts stderr "no die or components in $def_file"
+    exit 1
+}
+
+# CONNECTIONS
+set net_pins {}
+foreach item $pins {
+    lassign $item net inst pin
+    dict lappend net_pins $net [list $inst $pin]
+}
+set inst_pins {}
+dict for {net members} $net_pins {
+    foreach member $members {
+        lassign $member inst pin
+        dict set inst_pins $inst $pin $net
+    }
+}
+proc direction {master pin} {
+    if {![dict exists $::directions $master/$pin]} {
+        puts stderr "no direction for $master/$pin in the LEFs"
+        exit 1
+    }
+    return [dict get $::directions $master/$pin]
+}
+set tie_nets {}
+dict for {inst master} $masters {
+    if {[string match TIE* $master] && [dict exists $inst_pins $inst]} {
+        dict for {pin net} [dict get $inst_pins $inst] {
+            dict set tie_nets $net $inst
+        }
+    }
+}
+
+# SPARES BY THEIR CONNECTIONS
+set spares {}
+set half_tied {}
+dict for {inst master} $masters {
+    if {[string match TIE* $master] || [string match FILLER* $master] || [string match TAPCELL* $master] || [string match fakeregfile* $master]} {
+        continue
+    }
+    set connected {}
+    if {[dict exists $inst_pins $inst]} {
+        set connected [dict get $inst_pins $inst]
+    }
+    set open_outputs 1
+    set tied 0
+    set untied 0
+    dict for {pin net} $connected {
+        set use [expr {[dict exists $uses $master/$pin] ? [dict get $uses $master/$pin] : "SIGNAL"}]
+        if {$use in {POWER GROUND CLOCK}} {
+            continue
+        }
+        if {[direction $master $pin] eq "OUTPUT"} {
+            set open_outputs 0
+        } elseif {[dict exists $tie_nets $net]} {
+            incr tied
+        } else {
+            incr untied
+        }
+    }
+    if {$open_outputs && $tied > 0 && $untied == 0} {
+        dict set spares $inst $master
+    } elseif {$open_outputs && $tied > 0} {
+        lappend half_tied $inst
+    }
+}
+set spare_ties {}
+dict for {net tie} $tie_nets {
+    set all_spare 1
+    foreach member [dict get $net_pins $net] {
+        lassign $member inst pin
+        if {$inst ne $tie && ![dict exists $spares $inst]} {
+            set all_spare 0
+        }
+    }
+    if {$all_spare} {
+        dict set spare_ties $tie [dict get $masters $tie]
+    }
+}
+
+# CLUSTERS
+# A cluster is the set of spares on one tie-low cell, which ties all but the NAND2 cells;
+# its place is their centroid.
+set cluster_of {}
+dict for {net tie} $tie_nets {
+    if {![string match TIELO* [dict get $masters $tie]]} {
+        continue
+    }
+    foreach member [dict get $net_pins $net] {
+        set inst [lindex $member 0]
+        if {[dict exists $spares $inst] && (![dict exists $cluster_of $inst] || $tie < [dict get $cluster_of $inst])} {
+            dict set cluster_of $inst $tie
+        }
+    }
+}
+set members {}
+set centres {}
+dict for {inst cluster} $cluster_of {
+    dict lappend members $cluster $inst
+}
+dict for {cluster insts} $members {
+    set sx 0.0
+    set sy 0.0
+    foreach inst $insts {
+        lassign [dict get $places $inst] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    lappend centres [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
+}
+
+# DISTANCE FROM THE STANDARD CELLS
+set farthest 0.0
+set farthest_cell ""
+dict for {inst master} $masters {
+    if {[dict exists $spares $inst] || [dict exists $spare_ties $inst] || [string match FILLER* $master] \
+            || [string match TAPCELL* $master] || [string match fakeregfile* $master] || ![dict exists $places $inst]} {
+        continue
+    }
+    lassign [dict get $places $inst] x y
+    set nearest {}
+    foreach centre $centres {
+        lassign $centre cx cy
+        set distance [expr {hypot($cx - $x, $cy - $y)}]
+        if {$nearest eq {} || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest ne {} && $nearest > $farthest} {
+        set farthest $nearest
+        set farthest_cell $inst
+    }
+}
+
+# REGIONS
+# Thirds of the die from west to east and from south to north.
+lassign $die die_x0 die_y0 die_x1 die_y1
+set by_region {}
+dict for {inst master} [dict merge $spares $spare_ties] {
+    lassign [dict get $places $inst] x y
+    set column [lindex {west centre east} [expr {min(2, int(3.0 * ($x - $die_x0) / ($die_x1 - $die_x0)))}]]
+    set row [lindex {south middle north} [expr {min(2, int(3.0 * ($y - $die_y0) / ($die_y1 - $die_y0)))}]]
+    dict incr by_region "$row $column"
+}
+
+# REPORT
+set out [open $out_file w]
+puts $out "spare cells by their connections in $def_file"
+puts $out [format "%-28s %6s" master count]
+set by_master {}
+dict for {inst master} [dict merge $spares $spare_ties] {
+    dict incr by_master $master
+}
+foreach master [lsort [dict keys $by_master]] {
+    puts $out [format "%-28s %6d" $master [dict get $by_master $master]]
+}
+puts $out [format "%-28s %6d" total [dict size [dict merge $spares $spare_ties]]]
+puts $out ""
+puts $out [format "%-16s %6s" region count]
+foreach row {north middle south} {
+    foreach column {west centre east} {
+        set count [expr {[dict exists $by_region "$row $column"] ? [dict get $by_region "$row $column"] : 0}]
+        puts $out [format "%-16s %6d" "$row $column" $count]
+    }
+}
+puts $out ""
+puts $out "clusters [llength $centres]"
+puts $out [format "farthest standard cell from a cluster: %.1f um (%s)" [expr {$farthest / $units}] $farthest_cell]
+puts $out "half-tied cells [llength $half_tied]"
+close $out
+puts [exec cat $out_file]
+if {$half_tied ne {}} {
+    puts stderr "half-tied cells: [join [lrange $half_tied 0 9] {, }]"
+    exit 1
+}

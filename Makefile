@@ -13,7 +13,10 @@ include flow/views.mk
 -include model/model.mk
 include eco/eco.mk
 include flow/mrn_950mhz/grade.mk
+include flow/mrn_950mhz_spares/spares.mk
+include eco/hysteresis.mk
 include scripts/checks.mk
+include scripts/spare_checks.mk
 
 # FUNCTION
 # The bench, mutants and coverage are run by the sign-off command on the RTL. Coverage
@@ -26,27 +29,69 @@ function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # WHOLE SIGN-OFF
-# Rebuilds every stage whose inputs changed, from synthesis to the GDS and the views, runs
-# the sign-off command, then the project's own checks on the final netlist and layout;
-# then the same for the ECO of release 1.1 on release 1.0's database, and for the 950 MHz
-# grade of release 2.0.
-.PHONY: signoff signoff_release_1_0 signoff_eco signoff_grade final_checks
-# A run that renews runs/signoff.csv is made with SIGNOFF_FLAGS=--record.
-signoff: signoff_release_1_0 signoff_eco signoff_grade
+# Rebuilds every level whose inputs changed, from synthesis to the GDS and the views, runs
+# the sign-off command on each, then the project's own checks on each final netlist and
+# layout: release 1.0, its ECO (1.1), the 950 MHz grade (2.0), the grade's spare base and
+# the metal-only ECO on it (2.1). The layouts are made one after another, since each
+# starts from the one before; the five sign-off runs then go side by side with the cores
+# split between them.
+RELEASES       := $(DESIGN) $(ECO) $(GRADE) $(SPARES) $(HYST)
+SIGNOFF_SIDE_BY_SIDE ?= 5
+SIGNOFF_SHARE  ?= 3
 
-signoff_release_1_0: gds views signoff/$(DESIGN).power.toml
+.PHONY: signoff layouts signoff_runs release_checks final_checks $(addprefix signoff_run_,$(RELEASES))
+# A run that renews runs/signoff.csv is made with SIGNOFF_FLAGS=--record.
+signoff:
+	$(MAKE) --no-print-directory layouts
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_SIDE_BY_SIDE) signoff_runs SIGNOFF_CORES=$(SIGNOFF_SHARE)
+	$(MAKE) --no-print-directory release_checks
+
+layouts:
+	$(MAKE) --no-print-directory gds views signoff/$(DESIGN).power.toml
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory grade
+	$(MAKE) --no-print-directory spares
+	$(MAKE) --no-print-directory hysteresis
+
+signoff_runs: $(addprefix signoff_run_,$(RELEASES))
+
+# SIGNOFF_FLAGS_<level> adds flags for one level, such as --record for a new one.
+$(addprefix signoff_run_,$(RELEASES)): signoff_run_%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$*)
+
+release_checks:
+	$(MAKE) --no-print-directory final_checks
+	$(MAKE) --no-print-directory eco_checks eco_paths
+	$(MAKE) --no-print-directory grade_checks
+	$(MAKE) --no-print-directory spares_checks
+	$(MAKE) --no-print-directory hysteresis_checks hysteresis_paths hysteresis_masks
+
+# One level at a time: its layout, its sign-off run and its own checks.
+.PHONY: signoff_release_1_0 signoff_eco signoff_grade signoff_spares signoff_hysteresis
+signoff_release_1_0:
+	$(MAKE) --no-print-directory gds views signoff/$(DESIGN).power.toml
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory final_checks
 
-signoff_eco: signoff_release_1_0
+signoff_eco:
 	$(MAKE) --no-print-directory eco
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco_checks eco_paths
 
-signoff_grade: signoff_eco
+signoff_grade:
 	$(MAKE) --no-print-directory grade
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory grade_checks
+
+signoff_spares:
+	$(MAKE) --no-print-directory spares
+	$(SIGNOFF) run $(SPARES_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory spares_checks
+
+signoff_hysteresis:
+	$(MAKE) --no-print-directory hysteresis
+	$(SIGNOFF) run $(HYST_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory hysteresis_checks hysteresis_paths hysteresis_masks
 
 final_checks: $(FLOW_DIR)/final/$(FLOW_DESIGN).odb
 	$(MAKE) --no-print-directory own_checks CHECK_STAGE=final
@@ -71,7 +116,8 @@ placed_checks: check_floorplan check_floorplan_bad check_slvt check_slvt_bad own
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the summary line counts them.
 CI_STEPS := function eco_function place placed_equivalence early placed_checks \
-            grade_bench grade_place grade_placed_equivalence grade_early grade_placed_checks
+            grade_bench grade_place grade_placed_equivalence grade_early grade_placed_checks \
+            hysteresis_bench hysteresis_reset_xcheck
 
 .PHONY: test $(addprefix ci-,$(CI_STEPS))
 test:

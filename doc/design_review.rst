@@ -14,7 +14,9 @@ CG-5), and so was the power grid that the drop called for (PG-1). The
 strict-confidence field of release 1.1 and its gate-level change were worked
 through from the patched specification, RTL and ECO script (SC-1 to SC-7). The 950 MHz
 grade of release 2.0 was worked through from the plan's timing budget (SG-1 to SG-5), and
-the faults that its runs found are the rows after them (SG-6 to SG-9).
+the faults that its runs found are the rows after them (SG-6 to SG-9). The spare cells and
+the metal-only change of release 2.1 were worked through from the plan (SP-1 to SP-7), and
+the faults that the runs found are the rows after them (SP-8 to SP-11).
 
 The last column names what covers each row. Testbench runs are ``+test=NAME``,
 and a directed case prints ``CASE name ok``. Results are in runs/, not here.
@@ -448,6 +450,128 @@ and a directed case prints ``CASE name ok``. Results are in runs/, not here.
        the tracker update 60 ps of setup.
      - The routed swap leaves cells whose output has under 25 ps of hold slack.
      - Run grade-t6 and the sign-off of the grade.
+
+   * - SP-1
+     - ordinary operation
+     - high
+     - One flip-flop for CTRL bit 3 is not enough. Write data is caught in
+       ``request_data`` in the accept cycle c and CTRL loads from it in c+1, while
+       ``cfg_req_data`` is valid in c only: a flop loading in c+1 takes the next word's
+       bit, one loading in c acts on T3 a cycle early.
+     - Two registers from spares, ``request_data[3]`` (a port register) and
+       ``control[3]``, with an input buffer, load-or-hold and reset logic, two hold
+       buffers and the read-back: 14 of the 25 spares that the change uses. Both join
+       chain 5 ahead of ``control[2]``.
+     - Gate-level plan in runs/eco_train_hysteresis.rst; sign-off ``equiv`` of the ECO
+       with the resynthesis; the bench cases ``hysteresis_set_in_flight`` and
+       ``hysteresis_cleared_in_flight`` (T3 in c+1 and c+2, the next word's bit 3
+       opposite), seen failing on the faults ``bit_early`` and ``bit_late``.
+   * - SP-2
+     - modes
+     - high
+     - A spare flop with a tied clock pin is an unclocked register to the timer, so the
+       constraint check would fail on every unused spare flop.
+     - The spare flops are clocked in the base from free-running leaves, with D, SI and
+       SE tied, and listed under ``except`` on ``clock_tree`` in the spare base's
+       ``[frozen]`` table. The ECO needs no clock hookup.
+     - Sign-off of the spare base in every mode (``constrained``, ``clocks``); skew and
+       clock power against 2.0 in runs/spare_cells.rst.
+   * - SP-3
+     - budgets
+     - high
+     - The grade's ECO stage calls repair whenever the flow's slack is under its margins,
+       and 2.0's flow figures (-0.7 ps setup on the feedthrough) are under them, so
+       repair would add or resize cells on every pass.
+     - Neither new level runs repair or the ECO stage: the spare stage places, ties,
+       clocks and routes; the ECO edits and then routes the touched nets alone. Each
+       stops if any cell of its start moved or changed. Timing is judged at sign-off's
+       0 ps and spare buffers are the only hold fix.
+     - Sign-off ``frozen`` (placement in the spare base, base layers in the ECO) and the
+       ECO's goals (cells added, removed, moved and resized 0).
+   * - SP-4
+     - ordinary operation
+     - high
+     - Skipping spares by name breaks the own checks: the scan flush and the floorplan
+       check count every scan flop and require it on a chain, and the used spares keep
+       their names, so an X in ``control[3]`` after reset would go unseen.
+     - The own checks tell a spare by its connections (every input but a flop's clock
+       on a tie net, outputs open); the ECO keeps the list of the spares that it used
+       and the reset run reports each used flop.
+     - ``make spares_checks`` and ``make hysteresis_checks``: scan flush, floorplan
+       check, four-state reset run and BIST path check on both layouts, each seen
+       failing on a spare fault (unchained used flop, half-tied flop and NAND2, flop
+       alone in a chain, used flop without reset, spare as a second BIST mux level).
+   * - SP-5
+     - layout
+     - high
+     - An ``except`` for the fill that the spares displace fails the frozen check, since
+       sign-off does not count fill under placement and an ``except`` that matches
+       nothing fails.
+     - No ``except`` for fill; the spare flops alone are excepted, on the clock tree.
+     - Sign-off ``frozen`` of the spare base.
+   * - SP-6
+     - budgets
+     - low
+     - The claim that 2.0's timing changes only by the ties was neither held nor
+       measured, while many tie and clock pins go into a routed block and the router
+       moves neighbours.
+     - Nets rerouted and clock nets touched are counted, and 2.0's timing before and
+       after is compared in every mode, the shift hold among it.
+     - Before-and-after table in runs/spare_cells.rst (runs grade-s3 and spares-s1).
+   * - SP-7
+     - ordinary operation
+     - low
+     - 1.1's bench case that writes all upper CTRL data bits expects them to read 0, and
+       1.1's interface says bits 15:3 carry no field and CTRL resets to 3'b011; both are
+       false once bit 3 exists.
+     - This ECO's bench and interface patches change them (bits 15:4, reset 4'b0011);
+       1.1's ``strict_register`` case, which wrote 0xFFFC and expected 4, changes with
+       them. The locked files stay as they are.
+     - ``make hysteresis_bench`` on the twice-patched copy; ``make grade_bench`` (the
+       locked bench) on 2.0's RTL, which the spare base keeps.
+   * - SP-8
+     - budgets
+     - high
+     - Found in run spares-t1: spare flops hung on the leaf nearest to each flop put
+       eight of them on one leaf, whose launch came 20 ps later and cost a tracker path
+       29 ps of setup by the flow's extraction.
+     - Each cluster's two flops share one leaf, chosen among the leaves whose registers
+       have 15 ps of setup slack at their outputs and 10 ps of hold slack at their
+       inputs; at most two clusters share a leaf where no unused one is in reach.
+     - Runs spares-t2 to spares-t9 and the sign-off of the spare base (``clocks``,
+       ``slack``).
+   * - SP-9
+     - layout
+     - medium
+     - Found in runs spares-t2 and spares-t5: the detailed router rerouted 1,324 nets
+       beyond the 168 that it was given, and a neighbour on the predictor-to-record
+       write path grew by 5.5 um (-11.7 ps at the flow's extraction).
+     - Clusters keep 2 um from the pin faces of the record and store table banks as
+       well as the predictor's channels. Holding all other nets left pins of the new
+       cells without access (DRT-0073), so the spare stage leaves neighbours free and
+       sign-off times the result; the ECO, whose spares are already reached, holds
+       every net but those it changes.
+     - Sign-off ``slack`` of the spare base; ``nets_rerouted`` of the ECO at the plan's
+       54.
+   * - SP-10
+     - budgets
+     - medium
+     - Found in run spares-t5: a cluster with no qualified leaf in reach took one 40 um
+       away, and its flops' clock pins had a slew of 145 ps; the port registers' spread
+       reached 31.4 ps.
+     - The flops of a cluster stand up to 14 um from its centre toward their leaf's
+       nearest register, within 40 um.
+     - Run spares-t9: clock-pin slew 57.7 ps, port registers within 21.1 ps of the mean
+       by the flow; the sign-off's ``clocks``.
+   * - SP-11
+     - budgets
+     - medium
+     - Found in run eco2-e1: the new found select, from the same-distance compare, drove
+       twelve mux pins and an inverter, and the distance bits missed by 38 ps at the
+       flow's extraction.
+     - One of the two found pins of each AO32 moves (their product is the new select),
+       and the complement comes from the compare's complement, a gate earlier.
+     - Run eco2-e2 and the ECO's path table in runs/eco_train_hysteresis.rst.
 
 We did not add a load-store input carrying its own store-queue result into the
 confirm (DR-2). The unit's verify is table based by design, and the ordering

@@ -519,3 +519,71 @@ stage; repair adds no SLVT. At most 25% of the cells are SLVT.
 
 Hold, with SLVT, is checked at FF and SS as for 850 MHz, with the macros' 50 ps
 and the ``scan_en`` hold of the shift mode.
+
+Spare cells of the 950 MHz grade
+================================
+
+Release 2.1 adds spare cells to the grade's routed base, so that a later change can be
+made in metal alone, and makes its first change (``CTRL.train_hysteresis``) on them.
+The plan of the spares follows from the changes that this block has needed:
+
+- Release 1.1's strict-confidence change took 14 cells: two scan flops (the request
+  data and control bits of a new CTRL field), a next-state gate, an input buffer, an
+  inverter, an AND-OR select, two hold buffers, one gate per prediction lane and two
+  read-back gates.
+- The train-hysteresis change takes about 25: the same configuration part (two flops,
+  input buffer, load-or-hold, two hold buffers, next state with reset, read-back) and
+  about 10 gates at the training decision, 90 um away.
+
+A change to control logic therefore needs, in one place, two flops, a handful of
+two-input gates, AND-OR selects and one or two buffers, and it may need the same again
+elsewhere. We give every cluster that mix, and more clusters where changes are most
+likely: the configuration registers at the north edge, the training decision between
+the predictor's east column and the record banks, and the verify result logic east of
+the store tables.
+
+=====================  =====================  =====  ==========================
+kind                   cell                   count  inputs tied
+=====================  =====================  =====  ==========================
+scan flop              SDFHx1 (RVT)           2      D, SI, SE low; CLK on a leaf
+NAND2                  NAND2x1                2      high
+NOR2                   NOR2x1                 2      low
+inverter               INVx1                  2      low
+AND-OR select          AO22x1                 3      low
+OR-AND                 OA22x2                 1      low
+XOR2                   XOR2x1                 1      low
+buffer                 BUFx4                  1      low
+port buffer            BUFx4f                 1      low
+hold buffer            BUFx2                  1      low
+tie cells              TIEHIx1, TIELOx1       2      
+=====================  =====================  =====  ==========================
+
+The 18 cells of a cluster take about 4.5 um2. Clusters stand on a grid of 20.3 by 20.5
+um over the core (5 by 10), so that a cell is about 15 um from the nearest one at most,
+and six more stand beside the configuration registers, the training decision and the
+verify result logic: 56 clusters, 1,008 cells, 1.8% of the grade's 57,371 placed cells.
+A grid point inside a keep-out moves to the nearest free point. The keep-outs are the
+macros with a margin of two rows, the whole pin-side channel of each predictor bank
+(5 um) and 2 um on the pin side of each record and store table bank, where the
+collars and the hold buffers of the macro pins crowd.
+
+Each cell's inputs are tied through its cluster's own tie cells and its output is
+open. The cells are dont_touch and their names start with ``spare_c<cluster>_``. The
+spare flops are clocked from the tree, since a flop with a tied clock pin is an
+unclocked register to the timer: both flops of a cluster hang on one free-running leaf
+(a leaf reached from the clock port through buffers alone, without a clock gate), and
+stand up to 14 um from the cluster's centre toward that leaf's nearest register. A
+leaf takes spare flops only if each of its registers has 15 ps of setup slack at its
+output and 10 ps of hold slack at its inputs by the flow's extraction, and at most two
+clusters share one leaf where no unused leaf has a register within 40 um.
+
+The spare stage places the cells in free sites on the grade's final database, in place
+of fillers, joins the ties and clocks, and routes only those nets. No cell of 2.0 moves
+or changes, and neither repair nor the ECO stage runs. The router also moves
+neighbouring wires of those nets, which sign-off counts.
+
+A metal-only change on the spares joins them by wires on M2 to M7 alone. Its edit
+script finds the spares by their connections (every input but a flop's clock on a tie
+net, output open), and the change keeps a list of the spares that it used; a used
+spare keeps its name. Its route stage routes the nets whose pins changed with every
+other net held, so that nothing else moves.

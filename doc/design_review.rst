@@ -16,7 +16,7 @@ through from the patched specification, RTL and ECO script (SC-1 to SC-7). The 9
 grade of release 2.0 was worked through from the plan's timing budget (SG-1 to SG-5), and
 the faults that its runs found are the rows after them (SG-6 to SG-9). The spare cells and
 the metal-only change of release 2.1 were worked through from the plan (SP-1 to SP-7), and
-the faults that the runs found are the rows after them (SP-8 to SP-11).
+the faults that the runs found are the rows after them (SP-8 to SP-12).
 
 The last column names what covers each row. Testbench runs are ``+test=NAME``,
 and a directed case prints ``CASE name ok``. Results are in runs/, not here.
@@ -460,7 +460,7 @@ and a directed case prints ``CASE name ok``. Results are in runs/, not here.
        bit, one loading in c acts on T3 a cycle early.
      - Two registers from spares, ``request_data[3]`` (a port register) and
        ``control[3]``, with an input buffer, load-or-hold and reset logic, two hold
-       buffers and the read-back: 14 of the 25 spares that the change uses. Both join
+       buffers and the read-back: 14 of the 26 spares that the change uses. Both join
        chain 5 ahead of ``control[2]``.
      - Gate-level plan in runs/eco_train_hysteresis.rst; sign-off ``equiv`` of the ECO
        with the resynthesis; the bench cases ``hysteresis_set_in_flight`` and
@@ -552,7 +552,7 @@ and a directed case prints ``CASE name ok``. Results are in runs/, not here.
        sign-off times the result; the ECO, whose spares are already reached, holds
        every net but those it changes.
      - Sign-off ``slack`` of the spare base; ``nets_rerouted`` of the ECO at the plan's
-       54.
+       55.
    * - SP-10
      - budgets
      - medium
@@ -572,6 +572,15 @@ and a directed case prints ``CASE name ok``. Results are in runs/, not here.
      - One of the two found pins of each AO32 moves (their product is the new select),
        and the complement comes from the compare's complement, a gate earlier.
      - Run eco2-e2 and the ECO's path table in runs/eco_train_hysteresis.rst.
+   * - SP-12
+     - budgets
+     - medium
+     - Found in run eco2-s1: ``train_hysteresis`` crosses some 120 um from the
+       configuration registers to the training decision, and the spare flop's QN
+       alone gave 346 ps of slew at the far end (320 ps allowed).
+     - A spare port buffer beside ``control[3]`` drives the long wire (26 spares).
+     - Run eco2-e4 (104 ps at the far pin by the flow) and the ECO's sign-off
+       ``electrical``.
 
 We did not add a load-store input carrying its own store-queue result into the
 confirm (DR-2). The unit's verify is table based by design, and the ordering

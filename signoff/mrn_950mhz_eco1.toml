@@ -17,7 +17,7 @@ reason = "release 2.1 is the spare base with the train-hysteresis change made in
 
 # ECO TARGETS
 # A metal-only change: no cell is added, removed, moved or resized. The gate-level plan
-# (runs/eco_train_hysteresis.rst) joins 25 spares and changes the pins of 54 nets, 27 of
+# (runs/eco_train_hysteresis.rst) joins 26 spares and changes the pins of 55 nets, 27 of
 # them new; every other net is held while those are routed.
 [[goal]]
 figure = "cells_added"
@@ -37,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 54
+max = 55
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -627,8 +627,15 @@ set found_kept [new_net eco2_found_kept_net]
 set found_kept_n [new_net eco2_found_kept_n_net]
 set confidence_both [new_net eco2_record_confidence_3_net]
 set high [tie_high $anchor]
+
+# The field crosses from the configuration registers to the training decision, some
+# 120 um: a spare port buffer beside control[3] drives that wire, since the flop's QN
+# alone gave 346 ps of slew at the far end (run eco2-s1).
+set hysteresis_far_n [new_net eco2_train_hysteresis_far_n_net]
+join_pins [take_spare BUFx4f_ASAP7_75t_R $control_3 "train_hysteresis to the training decision"] \
+    [list A $hysteresis_n Y $hysteresis_far_n]
 join_pins [take_spare NOR2x1_ASAP7_75t_R $anchor "field and found"] \
-    [list A $hysteresis_n B $found_n Y $hysteresis_found]
+    [list A $hysteresis_far_n B $found_n Y $hysteresis_found]
 join_pins [take_spare INVx1_ASAP7_75t_R $anchor "record hit"] \
     [list A $hit_n Y $hit]
 join_pins [take_spare NAND2x1_ASAP7_75t_R $anchor "field, found and hit, complement"] \

@@ -25,7 +25,7 @@ proc end_name {path} {
 }
 
 set used [lmap line [split [string trim [read [open $::env(PATHS_USED)]]] \n] {lindex $line 0}]
-set new_pins [get_pins -quiet [lmap name $used {expr {"$name/Y $name/QN"}}]]
+set new_pins [get_pins -quiet [concat {*}[lmap name $used {list $name/Y $name/QN}]]]
 # The spares' outputs are open on the spare base, so no path goes through them there.
 if {[llength $new_pins] > 0} {
     set ends {}

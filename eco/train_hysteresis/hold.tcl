@@ -1,7 +1,7 @@
 # HELD NETS
 # The detailed router rips up and reroutes any regular net in its way: on the spare base
-# it changed 1,324 nets beyond the 168 it was given, and lengthened one on a record write
-# path by 5.5 um (55 ps). A held net's wire is set aside and its shapes stand in as
+# it changed 1,324 nets beyond the 168 it was given, and one on a record write path went
+# from 3.8 to 9.3 fF (55 ps). A held net's wire is set aside and its shapes stand in as
 # special wiring, which the router takes as fixed; release puts the wire back as it was
 # and drops the stand-ins. A net with a shape on the lower layers over a box given to
 # free_boxes stays free, since that shape can shut new pins off from the router.

@@ -16,7 +16,7 @@ through from the patched specification, RTL and ECO script (SC-1 to SC-7). The 9
 grade of release 2.0 was worked through from the plan's timing budget (SG-1 to SG-5), and
 the faults that its runs found are the rows after them (SG-6 to SG-9). The spare cells and
 the metal-only change of release 2.1 were worked through from the plan (SP-1 to SP-7), and
-the faults that the runs found are the rows after them (SP-8 to SP-12).
+the faults that the runs and the bench found are the rows after them (SP-8 to SP-13).
 
 The last column names what covers each row. Testbench runs are ``+test=NAME``,
 and a directed case prints ``CASE name ok``. Results are in runs/, not here.
@@ -545,7 +545,7 @@ and a directed case prints ``CASE name ok``. Results are in runs/, not here.
      - medium
      - Found in runs spares-t2 and spares-t5: the detailed router rerouted 1,324 nets
        beyond the 168 that it was given, and a neighbour on the predictor-to-record
-       write path grew by 5.5 um (-11.7 ps at the flow's extraction).
+       write path went from 3.8 to 9.3 fF (-11.7 ps at the flow's extraction).
      - Clusters keep 2 um from the pin faces of the record and store table banks as
        well as the predictor's channels. Holding all other nets left pins of the new
        cells without access (DRT-0073), so the spare stage leaves neighbours free and
@@ -581,6 +581,18 @@ and a directed case prints ``CASE name ok``. Results are in runs/, not here.
      - A spare port buffer beside ``control[3]`` drives the long wire (26 spares).
      - Run eco2-e4 (104 ps at the far pin by the flow) and the ECO's sign-off
        ``electrical``.
+   * - SP-13
+     - limits
+     - low
+     - Found while writing the ECO's bench: a training message whose T1 falls in the
+       last two cycles in which BIST is busy is dropped by the RTL
+       (``access_valid_next`` in ``mrn_train``), while the interface says that it reads
+       a zero row and trains index 0 as a miss. The locked bench never reaches it.
+     - Open: not changed in release 2.1, since it is 1.0's behaviour and the change is
+       metal-only on other logic; the interface text or the RTL must follow the other
+       in a later change.
+     - A bench variant outside the patches shows it (``rn_pred_ssn`` expected d2, seen
+       9); runs/eco_train_hysteresis.rst, Unchecked.
 
 We did not add a load-store input carrying its own store-queue result into the
 confirm (DR-2). The unit's verify is table based by design, and the ordering

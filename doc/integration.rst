@@ -304,3 +304,40 @@ typical-only views are estimates.
   from the grade's SDCs), each Liberty corner in a session of its own, and checks them as
   for 1.0. The LEF has 1.1's size and pins. Clock to output at SS on ``rn_pred_valid[0]``
   is 427.0 ps.
+
+Release 2.1: spare cells and the train-hysteresis change
+========================================================
+
+Release 2.1 is the 950 MHz grade with spare cells in its base and one change made on
+them in metal alone, CTRL bit 3 ``train_hysteresis`` (Interface, Registers and
+Training). With the field at 0, which is its reset value, the block behaves as release
+1.1 and 2.0 cycle for cycle. The outline, ports, pin positions and Pin order are 2.0's
+(sign-off ``frozen`` of both levels; the pin tables of the Pin order written from each
+layout equal doc/pin_order.rst), and so are the clock, the port budgets and the SDCs.
+
+- Spares: 56 clusters of 18 cells (1,008 in all, 1.8% of the placed cells), each with two
+  SDFHx1 scan flops, two NAND2x1, two NOR2x1, two INVx1, three AO22x1, an OA22x2, an
+  XOR2x1, a BUFx4, a BUFx4f that can drive a port, a BUFx2 hold buffer and its own
+  TIEHIx1 and TIELOx1 (Specification, Spare cells of the 950 MHz grade). Their names
+  start with ``spare_c<cluster>_``; they are dont_touch, every input is tied through the
+  cluster's tie cells and every output is open. The spare flops are clocked from
+  free-running leaves of the tree, so a change that uses one needs no clock hookup; its
+  D, SI and SE are then taken off the tie net. A later change finds the spares by their
+  connections, takes the nearest of each kind, keeps the list of those it used, and
+  routes only the nets whose pins it changed (eco/train_hysteresis/edit.tcl and
+  route.tcl show how). 982 spares are left after release 2.1.
+- Masks: the change needs the twelve masks from V1 to M7, and none of the front-end
+  layers, V0, M1, V7, M8, V8 or M9 (a KLayout XOR of the two GDS files,
+  runs/eco_train_hysteresis.rst).
+- Timing, power and IR drop of 2.1 (run eco2-s2): setup +14.9 ps at SS in func and
+  mbist, hold +14.4 ps at FF and +40.4 ps at SS, shift hold +6.7 ps at FF
+  (``scan_en``); port registers within 18.4 ps at SS, clock-pin slew 38.6 ps at TT;
+  51.89 mW at the workload and 1.73% of IR drop on the worst rail, both estimates. The
+  spare base alone reads +14.9 ps, +14.3 ps, +6.9 ps and 51.89 mW (run spares-s1),
+  against 2.0's +15.9, +15.1, +6.4 ps and 51.71 mW.
+- Scan: the two new flops sit in chain 5 ahead of ``control[2]``: 16 chains of 354 to 357
+  flops, each inverting as before.
+- Views: ``make hysteresis`` writes the same set as ``make views`` from the ECO's final
+  database into ``build/mrn_950mhz_eco1/views`` (GDS, LEF, Liberty at SS, TT and FF, each
+  corner in a session of its own, netlist, SPEF of each corner and the three modes' SDC at
+  each corner, from the grade's SDCs); ``make spares`` writes the spare base's.

@@ -350,3 +350,123 @@ runs that decided something are beside this table.
      - 0
      - --
      - release.rst
+   * - spares-t1
+     - working tree before ``c0e9eff``
+     - spare stage, each flop on the nearest leaf
+     - -12.4 (flow)
+     - -21.4
+     - +8.7 (flow)
+     - --
+     - 0 router
+     - 52.59%
+     - spare_cells.rst
+   * - spares-t2
+     - working tree before ``c0e9eff``
+     - one leaf a cluster, guards 40/20 ps
+     - -11.7 (flow)
+     - -12.4
+     - +8.7 (flow)
+     - --
+     - 0 router
+     - 52.59%
+     - spare_cells.rst
+   * - spares-t3, t4
+     - working tree before ``c0e9eff``
+     - other nets held (all; all but those over new cells)
+     - --
+     - --
+     - --
+     - --
+     - DRT-0073; 6 left
+     - --
+     - spare_cells.rst
+   * - spares-t5
+     - working tree before ``c0e9eff``
+     - 2 um clear of the 32x46 pin faces
+     - -7.2 (flow)
+     - -8.3
+     - +8.7 (flow)
+     - --
+     - 0 router
+     - 52.59%
+     - spare_cells.rst
+   * - spares-t6..t8
+     - working tree before ``c0e9eff``
+     - leaf reach 10, 20, 30 um: stopped, no leaf in reach
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - spare_cells.rst
+   * - spares-t9
+     - ``c0e9eff``
+     - reach 40 um, two clusters a leaf at most
+     - -0.7 (flow)
+     - -0.7
+     - +8.7 (flow)
+     - --
+     - 0 router
+     - 52.59%
+     - spare_cells.rst
+   * - spares-s1
+     - ``c0e9eff``
+     - whole sign-off of spares-t9 (record had no row)
+     - +14.9
+     - 0
+     - +14.3, +6.9 (shift)
+     - --
+     - 0
+     - 52.59%
+     - spare_cells.rst
+   * - eco2-e1
+     - working tree before ``6a5e51f``
+     - ECO on spares-t5, both found pins moved
+     - -38.4 (flow)
+     - -219.7
+     - +8.7 (flow)
+     - --
+     - 0 router
+     - --
+     - eco_train_hysteresis.rst
+   * - eco2-e2
+     - working tree before ``6a5e51f``
+     - one found pin, complement from the compare's
+     - +10.4 (flow, used spares)
+     - --
+     - +23.6 (flow)
+     - --
+     - 0 router
+     - --
+     - eco_train_hysteresis.rst
+   * - eco2-e3
+     - ``6a5e51f``
+     - the same on spares-t9
+     - +3.9 (flow, used spares)
+     - --
+     - +23.6 (flow)
+     - --
+     - 0 router
+     - --
+     - eco_train_hysteresis.rst
+   * - eco2-s1
+     - ``6a5e51f``
+     - whole sign-off of eco2-e3, stopped after electrical failed (slew 346 ps)
+     - slack passed
+     - 0
+     - --
+     - --
+     - --
+     - --
+     - eco_train_hysteresis.rst
+   * - eco2-e4
+     - ``3907f8f``
+     - a spare buffer on the field's long wire
+     - +2.9 (flow, used spares)
+     - --
+     - +23.6 (flow)
+     - --
+     - 0 router
+     - --
+     - eco_train_hysteresis.rst

@@ -33,11 +33,12 @@ function:
 # the sign-off command on each, then the project's own checks on each final netlist and
 # layout: release 1.0, its ECO (1.1), the 950 MHz grade (2.0), the grade's spare base and
 # the metal-only ECO on it (2.1). The layouts are made one after another, since each
-# starts from the one before; the five sign-off runs then go side by side with the cores
-# split between them.
+# starts from the one before; the five sign-off runs then go two side by side with the
+# cores split between them. Five side by side ran the machine's 47 GB out of memory in the
+# release run of 2.1, and two runs were killed; each takes up to 12 GB.
 RELEASES       := $(DESIGN) $(ECO) $(GRADE) $(SPARES) $(HYST)
-SIGNOFF_SIDE_BY_SIDE ?= 5
-SIGNOFF_SHARE  ?= 3
+SIGNOFF_SIDE_BY_SIDE ?= 2
+SIGNOFF_SHARE  ?= 7
 
 .PHONY: signoff layouts signoff_runs release_checks final_checks $(addprefix signoff_run_,$(RELEASES))
 # A run that renews runs/signoff.csv is made with SIGNOFF_FLAGS=--record.

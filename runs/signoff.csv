@@ -41,6 +41,52 @@ mrn_950mhz,setup_slack_ns,0.015851
 mrn_950mhz,synth_cells,47044
 mrn_950mhz,timed_endpoints,46693
 mrn_950mhz,wire_length_um,581788
+mrn_950mhz_eco1,bench_mbist_clean_cycles,1286
+mrn_950mhz_eco1,bench_mbist_cycles,1286
+mrn_950mhz_eco1,bench_predict_latency_cycles,5
+mrn_950mhz_eco1,bench_predictions_per_cycle,4
+mrn_950mhz_eco1,bench_predictions_per_cycle_strict,4
+mrn_950mhz_eco1,bench_remaps_per_cycle,3
+mrn_950mhz_eco1,bench_remaps_per_cycle_strict,3
+mrn_950mhz_eco1,bench_verifies_per_cycle,3
+mrn_950mhz_eco1,bench_verifies_per_cycle_strict,3
+mrn_950mhz_eco1,bench_verify_latency_cycles,4
+mrn_950mhz_eco1,cell_area_um2,7536.3
+mrn_950mhz_eco1,core_area_um2,20831.9
+mrn_950mhz_eco1,die_area_um2,21499.1
+mrn_950mhz_eco1,die_aspect,2
+mrn_950mhz_eco1,excepted_endpoints,0
+mrn_950mhz_eco1,exceptions,3
+mrn_950mhz_eco1,hold_slack_ns,0.006731
+mrn_950mhz_eco1,period_ns,1.052
+mrn_950mhz_eco1,power_mw,51.8934
+mrn_950mhz_eco1,setup_slack_ns,0.014918
+mrn_950mhz_eco1,synth_cells,46772
+mrn_950mhz_eco1,timed_endpoints,46707
+mrn_950mhz_eco1,wire_length_um,583739
+mrn_950mhz_spares,bench_mbist_clean_cycles,1286
+mrn_950mhz_spares,bench_mbist_cycles,1286
+mrn_950mhz_spares,bench_predict_latency_cycles,5
+mrn_950mhz_spares,bench_predictions_per_cycle,4
+mrn_950mhz_spares,bench_predictions_per_cycle_strict,4
+mrn_950mhz_spares,bench_remaps_per_cycle,3
+mrn_950mhz_spares,bench_remaps_per_cycle_strict,3
+mrn_950mhz_spares,bench_verifies_per_cycle,3
+mrn_950mhz_spares,bench_verifies_per_cycle_strict,3
+mrn_950mhz_spares,bench_verify_latency_cycles,4
+mrn_950mhz_spares,cell_area_um2,7536.3
+mrn_950mhz_spares,core_area_um2,20831.9
+mrn_950mhz_spares,die_area_um2,21499.1
+mrn_950mhz_spares,die_aspect,2
+mrn_950mhz_spares,excepted_endpoints,0
+mrn_950mhz_spares,exceptions,3
+mrn_950mhz_spares,hold_slack_ns,0.006901
+mrn_950mhz_spares,period_ns,1.052
+mrn_950mhz_spares,power_mw,51.8932
+mrn_950mhz_spares,setup_slack_ns,0.014929
+mrn_950mhz_spares,synth_cells,47044
+mrn_950mhz_spares,timed_endpoints,46693
+mrn_950mhz_spares,wire_length_um,583346
 mrn_eco1,bench_mbist_clean_cycles,1286
 mrn_eco1,bench_mbist_cycles,1286
 mrn_eco1,bench_predict_latency_cycles,5

@@ -1,3 +1,35 @@
+Release 2.1
+===========
+
+The release run of 2.1 was made on a clean clone of commit ``3907f8f``, made beside the
+locked limits, with an empty build folder and an empty home folder: ``make signoff
+SIGNOFF_FLAGS_mrn_950mhz_spares=--record SIGNOFF_FLAGS_mrn_950mhz_eco1=--record`` (8
+threads for the layouts). It built the five layouts one after another in 132 minutes in
+all, a CI run and the ECO's working sign-off beside it for the first 40. The five
+sign-off runs then went side by side at 3 cores each, and the machine's 47 GB ran out:
+the runs of ``mrn_eco1`` and ``mrn_950mhz_spares`` were killed (out of memory). Those two
+were run again on the same build, two side by side at 7 cores each (37 minutes), and
+``make signoff`` now runs two at a time. The five verdicts::
+
+    SIGNOFF PASS mrn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_950mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_950mhz_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mrn_950mhz_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``lock`` was judged and passed in all five; ``record`` passed for the first three and was
+written for the two new levels (runs/signoff.csv, whose rows for the ECO equal those of
+run eco2-s2). The final DEFs are byte for byte those of the working build: 1.0
+``c0e444c9...``, 1.1 ``8f325075...``, 2.0 ``a31240df...``, the spare base ``ec30e2e7...``
+(run spares-t9) and the ECO ``402b8c5e...`` (run eco2-e4). The own checks of all five
+layouts (``make release_checks``): OWN_CHECKS_PLACEHOLDER
+
+``signoff run signoff/mrn_950mhz_eco1.toml --release`` on the same build:
+RELEASE_FLAG_PLACEHOLDER
+
+The continuous-integration run of ``3907f8f`` on a clean clone passed: 13 passed,
+0 failed, in 16 min 4 s, run beside the release run.
+
 Release 2.0
 ===========
 

@@ -470,3 +470,23 @@ runs that decided something are beside this table.
      - 0 router
      - --
      - eco_train_hysteresis.rst
+   * - eco2-s2
+     - ``3907f8f``
+     - whole sign-off of eco2-e4, --record
+     - +14.9
+     - 0
+     - +14.4, +6.7 (shift)
+     - --
+     - 0
+     - 52.59%
+     - eco_train_hysteresis.rst
+   * - release-2.1
+     - ``3907f8f``, clean clone beside the lock
+     - whole sign-off of the five levels (two runs again after running out of memory)
+     - +14.9 (2.1), +15.9 (2.0), +33.9 (1.1), +34.7 (1.0)
+     - 0
+     - +14.4, +6.7 (shift, 2.1)
+     - --
+     - 0
+     - --
+     - release.rst

@@ -22,10 +22,19 @@ written for the two new levels (runs/signoff.csv, whose rows for the ECO equal t
 run eco2-s2). The final DEFs are byte for byte those of the working build: 1.0
 ``c0e444c9...``, 1.1 ``8f325075...``, 2.0 ``a31240df...``, the spare base ``ec30e2e7...``
 (run spares-t9) and the ECO ``402b8c5e...`` (run eco2-e4). The own checks of all five
-layouts (``make release_checks``): OWN_CHECKS_PLACEHOLDER
+layouts (``make release_checks``): scan flush through every chain, the
+four-state reset runs (on the ECO with its list of used spares, ``control[3]`` and
+``request_data[3]`` known), BIST paths, SLVT (0%, 0%, 0.74%, 0.73%, 0.73%), the floorplan
+checks (with 1.1's ports frozen on the grade and 2.0's on the two new levels, the spares
+told by their connections, chain inversion as 2.0's Pin order lists), every bad-input
+case failing as it must, and the Pin order tables of the three 950 MHz layouts equal to
+1.1's, all passed. The path table of the ECO stopped on the query fault fixed in
+``da8e188`` (the used spares' output pins were one pattern each); with that commit's
+script on the same build it lists the 13 ends, equal to the working build's table, and
+the mask XOR lists V1 to M7 as in runs/eco_train_hysteresis.rst.
 
 ``signoff run signoff/mrn_950mhz_eco1.toml --release`` on the same build:
-RELEASE_FLAG_PLACEHOLDER
+this run had not ended when the record was written; its result follows below when it has.
 
 The continuous-integration run of ``3907f8f`` on a clean clone passed: 13 passed,
 0 failed, in 16 min 4 s, run beside the release run.

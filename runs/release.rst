@@ -33,8 +33,12 @@ case failing as it must, and the Pin order tables of the three 950 MHz layouts e
 script on the same build it lists the 13 ends, equal to the working build's table, and
 the mask XOR lists V1 to M7 as in runs/eco_train_hysteresis.rst.
 
-``signoff run signoff/mrn_950mhz_eco1.toml --release`` on the same build:
-this run had not ended when the record was written; its result follows below when it has.
+``signoff run signoff/mrn_950mhz_eco1.toml --release`` on the same build (34 minutes)
+ended::
+
+    SIGNOFF PASS mrn_950mhz_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release bars found nothing open, and ``record`` passed against the rows just written.
 
 The continuous-integration run of ``3907f8f`` on a clean clone passed: 13 passed,
 0 failed, in 16 min 4 s, run beside the release run.

@@ -165,6 +165,21 @@ proc load_design {stage} {
     run_hook $stage
 }
 
+# HOLD REPAIR
+# With hold cells named in the settings, hold repair takes them and no other buffer; the
+# cells' other uses stay barred by the dont-use list.
+proc repair_hold {margin} {
+    if {$::hold_cells eq {}} {
+        repair_timing -hold -hold_margin $margin
+        return
+    }
+    set_dont_use [get_lib_cells {*/BUF* */HB*}]
+    unset_dont_use [get_lib_cells [lmap cell $::hold_cells { string cat */ $cell }]]
+    repair_timing -hold -hold_margin $margin
+    unset_dont_use [get_lib_cells {*/BUF* */HB*}]
+    set_dont_use $::dont_use
+}
+
 proc save_stage {stage {formats {odb}}} {
     set dir [stage_dir $stage]
     file mkdir $dir

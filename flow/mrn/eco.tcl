@@ -48,7 +48,7 @@ if {[worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {[worst_slack -min] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold $eco_hold_margin
 }
 
 # LEGALISATION

@@ -7,7 +7,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
 # Hold keeps the repair stage's margin here too: sign-off's extraction of the routed block
 # read up to 9 ps less hold than the flow's on the short scan-input paths (run full2).
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

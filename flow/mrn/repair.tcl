@@ -15,7 +15,7 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 check_supplies

@@ -104,6 +104,8 @@ set scan_chains 16
 set scan_flop_from {^DFFHQNx([123])_(ASAP7_75t_[A-Z]+)$}   ;# plain flop and its scan twin
 set scan_flop_to {SDFHx\1_\2}
 set scan_enable_fanout 24
+# Flops whose D is driven by one of these tie cells are spares and stay off the chains.
+set scan_skip_tie_cells {}
 
 # CLOCK TREE
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
@@ -113,6 +115,9 @@ set clock_max_skew 30
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 15
+# Cells that hold repair takes in place of the buffers allowed elsewhere; empty, it takes
+# those buffers.
+set hold_cells {}
 
 # DETAILED ROUTE
 # Calls of the detailed router at most, each going on from the last while violations

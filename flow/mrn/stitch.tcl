@@ -38,14 +38,42 @@ proc new_buffer {name x y} {
     return $buffer
 }
 
+# A spare flop has its D on a tie net and a QN that drives nothing. A flop of the design
+# whose D synthesis tied keeps its load, its placeholder scan path, and its chain.
+proc tied_flop {inst} {
+    set output [[$inst findITerm QN] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 0} {
+        return 0
+    }
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+        return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    foreach pattern $::scan_skip_tie_cells {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # CHAINS BY LOCATION
 # The scan flops are cut into vertical stripes of equal count, one chain each, and every
 # chain runs north to south, from its scan input on the north edge to its output on the
 # south edge.
 set flops {}
+set skipped 0
 foreach inst [insts_by_master SDFH*] {
+    if {$scan_skip_tie_cells ne {} && [tied_flop $inst]} {
+        incr skipped
+        continue
+    }
     lassign [centre $inst] x y
     lappend flops [list $inst $x $y]
+}
+if {$skipped} {
+    flow_note "$skipped flops with a tied D left off the chains"
 }
 set flops [lsort -integer -index 1 $flops]
 set count [llength $flops]

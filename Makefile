@@ -15,6 +15,7 @@ include eco/eco.mk
 include flow/mrn_950mhz/grade.mk
 include flow/mrn_950mhz_spares/spares.mk
 include eco/hysteresis.mk
+include flow/mrn_compact/compact.mk
 include scripts/checks.mk
 include scripts/spare_checks.mk
 

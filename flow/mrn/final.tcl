@@ -19,7 +19,7 @@ report_clock_min_period > $dir/min_period.txt
 # Each supply has bumps on a grid of its own at the bump pitch, the two grids set off by half
 # a pitch in height and both centred on the die. A bump's pad reaches every M9 strap of its
 # net under it along the pad's height, so each strap under the pad takes three feed points,
-# at the middle of each third of the pad.
+# at the middle of each third of the pad that lies on the strap.
 set die [$block getDieArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
@@ -28,7 +28,7 @@ foreach net {VDD VSS} {
     foreach wire [[$block findNet $net] getSWires] {
         foreach box [$wire getWires] {
             if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [microns [$box getDY]] > $die_height / 2.0} {
-                lappend centres($net) [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+                lappend centres($net) [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [$box yMin]] [microns [$box yMax]]]
             }
         }
     }
@@ -48,12 +48,16 @@ foreach net {VDD VSS} shift {0.0 0.5} volts [list $supply_volts 0.0] {
         set y [expr {$first_row + ($row + $shift) * $bump_pitch}]
         for {set column 0} {$column < $columns} {incr column} {
             set x [expr {$first_column + $column * $bump_pitch}]
-            foreach centre [lsort -real $centres($net)] {
+            foreach strap [lsort -real -index 0 $centres($net)] {
+                lassign $strap centre bottom top
                 if {abs($centre - $x) > $bump_pad / 2.0} {
                     continue
                 }
                 foreach third {-1 0 1} {
                     set point_y [expr {$y + $third * $bump_pad / 3.0}]
+                    if {$point_y < $bottom || $point_y > $top} {
+                        continue
+                    }
                     lappend points [format {["M9", %.3f, %.3f]} $centre $point_y]
                     puts $sources [format "%.3f, %.3f, %.3f, %.3f" $centre $point_y $strap_width_m9 $volts]
                 }

@@ -13,6 +13,32 @@ proc pass {message} {
     puts "CHECK-PASS: $message"
 }
 
+# SETTINGS
+# The plan's figures are read from the flow's settings. A level with a settings file of its
+# own names it in CHECK_SETTINGS, and each figure set there overrides 1.0's, as in the flow.
+set setup_text [read [open $settings]]
+set level_settings ""
+set level_text ""
+if {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne ""} {
+    set level_settings $::env(CHECK_SETTINGS)
+    if {![file isfile $level_settings]} {
+        fail "$level_settings is missing"
+        puts "CHECK FAILED: $failures"
+        exit 1
+    }
+    set level_text [read [open $level_settings]]
+    set settings "$level_settings over $settings"
+}
+
+proc setting {name pattern} {
+    foreach text [list $::level_text $::setup_text] {
+        if {[regexp -line "^set $name ($pattern)" $text -> value]} {
+            return $value
+        }
+    }
+    return ""
+}
+
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -34,9 +60,9 @@ proc area_of {master} {
 
 # OUTLINE
 # The die is the outline fixed at RTL freeze, as the flow's settings give it, and 2:1.
-set setup_text [read [open $settings]]
-if {![regexp -line {^set die_width ([0-9.]+)} $setup_text -> fixed_width] ||
-    ![regexp -line {^set die_height ([0-9.]+)} $setup_text -> fixed_height]} {
+set fixed_width [setting die_width {[0-9.]+}]
+set fixed_height [setting die_height {[0-9.]+}]
+if {$fixed_width eq "" || $fixed_height eq ""} {
     fail "no fixed outline in $settings"
     set fixed_width 0
     set fixed_height 0
@@ -53,9 +79,49 @@ if {abs($die_width - $fixed_width) > 0.001 || abs($die_height - $fixed_height) >
     pass "die [format %.2f $die_width] x [format %.2f $die_height] um, the fixed outline, 2:1"
 }
 
+# OUTLINE GOALS
+# With CHECK_LIMITS, the die also meets the area and aspect goals of the level's locked
+# limits, as sign-off will judge them on the routed layout.
+if {[info exists ::env(CHECK_LIMITS)] && $::env(CHECK_LIMITS) ne ""} {
+    set limits $::env(CHECK_LIMITS)
+    set goals {}
+    if {![file isfile $limits]} {
+        fail "$limits is missing"
+    } else {
+        foreach goal [lrange [split [string map [list {[[goal]]} \x01] [read [open $limits]]] \x01] 1 end] {
+            regexp {^(.*?)(\n\s*\[|$)} $goal -> goal
+            if {![regexp {\n\s*figure\s*=\s*"([^"]+)"} $goal -> figure]} {
+                continue
+            }
+            foreach bound {min max} {
+                if {[regexp -line "^\\s*$bound\\s*=\\s*(\[0-9.\]+)\\s*(#.*)?$" $goal -> value]} {
+                    dict set goals $figure $bound $value
+                }
+            }
+        }
+    }
+    set die_area [expr {$die_width * $die_height}]
+    set aspect [expr {$die_height / $die_width}]
+    if {![dict exists $goals die_area_um2 max]} {
+        fail "no maximum of die_area_um2 in $limits"
+    } elseif {$die_area > [dict get $goals die_area_um2 max]} {
+        fail "die area [format %.1f $die_area] um2 is over the goal's [dict get $goals die_area_um2 max] um2"
+    } else {
+        pass "die area [format %.1f $die_area] um2, at most [dict get $goals die_area_um2 max] um2"
+    }
+    if {![dict exists $goals die_aspect min] || ![dict exists $goals die_aspect max]} {
+        fail "no bounds of die_aspect in $limits"
+    } elseif {$aspect < [dict get $goals die_aspect min] || $aspect > [dict get $goals die_aspect max]} {
+        fail "die aspect [format %.4f $aspect] is outside the goal's [dict get $goals die_aspect min] to [dict get $goals die_aspect max]"
+    } else {
+        pass "die aspect [format %.4f $aspect], within [dict get $goals die_aspect min] to [dict get $goals die_aspect max]"
+    }
+}
+
 # UTILIZATION
-# The synthesized netlist's cells, the taps and the macros must fit within 52% of the core,
-# which leaves the tree, scan and repair their room; placed, every cell but fill counts.
+# The synthesized netlist's cells, the taps and the macros must fit within the settings'
+# utilization (52% of the core in 1.0), which leaves the tree, scan and repair their room;
+# placed, every cell but fill counts.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set macro_area 0.0
 set tap_area 0.0
@@ -88,13 +154,27 @@ foreach {line master} [regexp -all -inline -line {^\s*([A-Za-z0-9_]+_ASAP7_75t_[
 if {$netlist_cells == 0} {
     fail "no standard cell read from $netlist"
 }
-set netlist_share [expr {100.0 * ($netlist_area + $tap_area + $macro_area) / $core_area}]
 set placed [expr {100.0 * $placed_area / $core_area}]
-puts "utilization of netlist, taps and macros [format %.2f $netlist_share]% (at most 52), placed [format %.2f $placed]%"
-if {$netlist_share > 52.0} {
-    fail "netlist, taps and macros take [format %.2f $netlist_share]% of the core, over 52%"
-} else {
-    pass "netlist, taps and macros take [format %.2f $netlist_share]% of the core"
+set utilization [setting utilization {[0-9.]+}]
+if {$utilization eq ""} {
+    fail "no utilization in $settings"
+    set utilization 0
+}
+set utilization [format %g [expr {100.0 * $utilization}]]
+
+proc utilization_verdict {what area} {
+    set share [expr {100.0 * $area / $::core_area}]
+    puts "utilization of $what [format %.2f $share]% (at most $::utilization), placed [format %.2f $::placed]%"
+    if {$share > $::utilization} {
+        fail "$what take [format %.2f $share]% of the core, over $::utilization%"
+    } else {
+        pass "$what take [format %.2f $share]% of the core"
+    }
+}
+
+# A level with spare cells counts them as well, once they are found below.
+if {$level_settings eq ""} {
+    utilization_verdict "netlist, taps and macros" [expr {$netlist_area + $tap_area + $macro_area}]
 }
 
 # MACROS
@@ -207,6 +287,11 @@ proc edge_of {term} {
     }
     return [list inside $x $y]
 }
+
+# A level whose settings take its ports from a file of frozen_pin lines is held to that
+# file below, in place of the plan's windows along the north and south edges.
+set frozen_file ""
+regexp -line {^set frozen_pins (\S+)} $level_text -> frozen_file
 # prefix, edge, share of the width from and to
 set sides {
     rn_ west 0 1
@@ -229,7 +314,7 @@ foreach {prefix side from to} $sides {
         set share [expr {double($x - [$die xMin]) / [$die dx]}]
         if {$edge ne $side} {
             fail "port [$term getName] is on the $edge edge, not $side"
-        } elseif {($side eq "north" || $side eq "south") && ($share < $from || $share > $to)} {
+        } elseif {$frozen_file eq "" && ($side eq "north" || $side eq "south") && ($share < $from || $share > $to)} {
             fail "port [$term getName] lies at [format %.2f [um $x]] um, outside [format %.1f [expr {$from * $die_width}]] to [format %.1f [expr {$to * $die_width}]] um"
         }
     }
@@ -237,6 +322,74 @@ foreach {prefix side from to} $sides {
         fail "no port starts with $prefix"
     } else {
         pass "$count ports $prefix* on the $side edge"
+    }
+}
+
+# FROZEN PINS OF THE SETTINGS
+# Every signal port has the layer, centre and size that its frozen_pin line gives, and
+# every frozen_pin line names a port.
+if {$frozen_file ne ""} {
+    set frozen_ports {}
+    if {![file isfile $frozen_file]} {
+        fail "$frozen_file is missing"
+    } else {
+        foreach line [split [read [open $frozen_file]] \n] {
+            if {[string match "#*" $line] || [string trim $line] eq ""} {
+                continue
+            }
+            if {[lindex $line 0] ne "frozen_pin" || [llength $line] != 9} {
+                fail "unparsed line in $frozen_file: $line"
+                continue
+            }
+            dict set frozen_ports [lindex $line 1] [lrange $line 2 6]
+        }
+    }
+    set differ 0
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$term getName]
+        set boxes {}
+        foreach bpin [$term getBPins] {
+            lappend boxes {*}[$bpin getBoxes]
+        }
+        if {![dict exists $frozen_ports $name]} {
+            fail "port $name is not in $frozen_file"
+            incr differ
+            continue
+        }
+        lassign [dict get $frozen_ports $name] layer x y width height
+        dict unset frozen_ports $name
+        if {[llength $boxes] != 1} {
+            fail "port $name has [llength $boxes] shapes, not one"
+            incr differ
+            continue
+        }
+        set box [lindex $boxes 0]
+        set here [list [[$box getTechLayer] getName] [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] \
+                      [um [expr {([$box yMin] + [$box yMax]) / 2.0}]] [um [$box getDX]] [um [$box getDY]]]
+        set equal [expr {[lindex $here 0] eq $layer}]
+        foreach value [lrange $here 1 end] wanted [list $x $y $width $height] {
+            if {abs($value - $wanted) > 0.0005} {
+                set equal 0
+            }
+        }
+        if {!$equal} {
+            if {$differ < 10} {
+                fail "port $name is at [format {%s %.3f %.3f %.3f %.3f} {*}$here], $frozen_file gives $layer $x $y $width $height"
+            }
+            incr differ
+        }
+    }
+    foreach name [dict keys $frozen_ports] {
+        fail "port $name of $frozen_file is missing"
+        incr differ
+    }
+    if {$differ > 0} {
+        fail "$differ ports differ from $frozen_file"
+    } else {
+        pass "every signal port has the layer, centre and size of its line in $frozen_file"
     }
 }
 
@@ -351,6 +504,61 @@ if {[llength $half_tied] > 0} {
     pass "[array size spare] spare cells by their connections, none half tied"
 }
 
+# UTILIZATION WITH THE SPARES
+if {$level_settings ne ""} {
+    set spare_area 0.0
+    foreach inst [array names spare] {
+        set spare_area [expr {$spare_area + [area_of [[$block findInst $inst] getMaster]]}]
+    }
+    utilization_verdict "netlist, taps, macros and spares" [expr {$netlist_area + $tap_area + $macro_area + $spare_area}]
+}
+
+# SPARE KEEP-OUTS
+# Where the settings place spare cells, every spare stays clear of each macro grown by the
+# spare margin and of the channel on the macro's pin side, as the spare stage keeps them.
+set spare_margin [setting spare_macro_margin_um {[0-9.]+}]
+set spare_channels [lindex [setting spare_pin_channels {\{[^\}]*\}}] 0]
+if {$level_settings ne "" && $spare_margin ne "" && $spare_channels ne ""} {
+    set keep_outs {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set x0 [um [$box xMin]]
+        set y0 [expr {[um [$box yMin]] - $spare_margin}]
+        set x1 [um [$box xMax]]
+        set y1 [expr {[um [$box yMax]] + $spare_margin}]
+        lappend keep_outs [list [$inst getName] [expr {$x0 - $spare_margin}] $y0 [expr {$x1 + $spare_margin}] $y1]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $spare_channels $master]} {
+            set channel [dict get $spare_channels $master]
+            if {[$inst getOrient] eq "MY"} {
+                lappend keep_outs [list [$inst getName] $x1 $y0 [expr {$x1 + $channel}] $y1]
+            } else {
+                lappend keep_outs [list [$inst getName] [expr {$x0 - $channel}] $y0 $x0 $y1]
+            }
+        }
+    }
+    set inside 0
+    foreach name [lsort [array names spare]] {
+        set box [[$block findInst $name] getBBox]
+        foreach keep_out $keep_outs {
+            lassign $keep_out macro x0 y0 x1 y1
+            if {[um [$box xMin]] < $x1 - 0.0005 && [um [$box xMax]] > $x0 + 0.0005 &&
+                [um [$box yMin]] < $y1 - 0.0005 && [um [$box yMax]] > $y0 + 0.0005} {
+                if {$inside < 10} {
+                    fail "spare $name ($spare($name)) at ([format %.3f [um [$box xMin]]], [format %.3f [um [$box yMin]]]) lies in the keep-out of $macro"
+                }
+                incr inside
+                break
+            }
+        }
+    }
+    if {$inside > 0} {
+        fail "$inside spare cells lie in the keep-outs of the macros"
+    } else {
+        pass "[array size spare] spare cells clear of the macros by $spare_margin um and of their pin-side channels"
+    }
+}
+
 # SCAN CHAINS
 # Each chain is traced from its scan input through the SI pins, across any buffers and
 # inverters that repair put in, to its scan output. A flop's output also feeds its
@@ -380,8 +588,64 @@ proc next_stops {net} {
     return $stops
 }
 
+# Where the settings leave flops with a tied D off the chains, a chained flop whose D is
+# tied and whose output reaches nothing but the chain is a spare flop joined into a chain.
+# A flop of the design whose D synthesis tied keeps a functional load.
+set skip_ties [lindex [setting scan_skip_tie_cells {\{[^\}]*\}}] 0]
+
+proc tie_driven {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set master [[[$iterm getInst] getMaster] getName]
+            foreach pattern $::skip_ties {
+                if {[string match $pattern $master]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+proc chain_only {net {depth 0}} {
+    if {$net eq "NULL"} {
+        return 1
+    }
+    if {$depth > 20} {
+        return 0
+    }
+    foreach term [$net getBTerms] {
+        if {![string match scan_out* [$term getName]]} {
+            return 0
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "SI"} {
+            continue
+        }
+        if {![regexp {^(BUF|HB|INV)} $master]} {
+            return 0
+        }
+        foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal] && ![chain_only [$out getNet] [expr {$depth + 1}]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 set scan_flops 0
 set spare_flops 0
+set joined_spares 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         if {[info exists spare([$inst getName])]} {
@@ -426,6 +690,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
         if {[llength $flops] == 1} {
             incr length
             set qn [[lindex $flops 0] findITerm QN]
+            if {$skip_ties ne {} && [tie_driven [[[lindex $flops 0] findITerm D] getNet]] && [chain_only [$qn getNet]]} {
+                if {$joined_spares < 10} {
+                    fail "chain $chain holds [[lindex $flops 0] getName], whose D is tied and whose output feeds the chain alone"
+                }
+                incr joined_spares
+            }
             if {[$qn getNet] eq "NULL"} {
                 fail "chain $chain stops at [[lindex $flops 0] getName]"
                 break
@@ -463,6 +733,13 @@ if {$chained != $scan_flops} {
 } else {
     pass "every one of $scan_flops scan flops is on a chain ($spare_flops spare flops left out)"
 }
+if {$skip_ties ne {}} {
+    if {$joined_spares > 0} {
+        fail "$joined_spares flops with a tied D and no load but the chain lie on the chains"
+    } else {
+        pass "no chained flop has a tied D and the chain as its only load"
+    }
+}
 
 # With CHECK_PIN_ORDER, a layout that keeps another's scan chains keeps the inversion
 # that the other's Pin order lists for each chain.
@@ -493,7 +770,7 @@ if {[info exists ::env(CHECK_PIN_ORDER)] && $::env(CHECK_PIN_ORDER) ne ""} {
 
 # ROUTING LAYERS
 # The flow's signal range ends at M7, and no signal pin or wire of the DEF lies above it.
-if {![regexp -line {^set signal_layers M(\d)-M(\d)} $setup_text -> lowest highest]} {
+if {![regexp {^M(\d)-M(\d)$} [setting signal_layers {\S+}] -> lowest highest]} {
     fail "no signal layer range in $settings"
 } elseif {$highest > 7} {
     fail "the flow routes signals up to M$highest"

@@ -1,10 +1,25 @@
 # Census of the spare cells in a routed DEF: tclsh scripts/spare_census.tcl DEF OUT LEF...
 # A spare is told by its connections: every input but a clock pin on a net that a tie cell
 # drives, and no output on a net. Tie cells whose nets reach spares alone count with them.
+# With -settings, the spares must be the clusters and mix that the settings file places;
+# with -plan_reach, the farthest cell is given against the plan's distance.
+set settings_file ""
+set plan_reach ""
+while {[string match -* [lindex $argv 0]]} {
+    switch -- [lindex $argv 0] {
+        -settings { set settings_file [lindex $argv 1] }
+        -plan_reach { set plan_reach [lindex $argv 1] }
+        default {
+            puts stderr "spare_census.tcl: unknown option [lindex $argv 0]"
+            exit 2
+        }
+    }
+    set argv [lrange $argv 2 end]
+}
 lassign $argv def_file out_file
 set lef_files [lrange $argv 2 end]
 if {$def_file eq "" || $out_file eq "" || $lef_files eq {}} {
-    puts stderr "usage: spare_census.tcl DEF OUT LEF..."
+    puts stderr "usage: spare_census.tcl ?-settings FILE? ?-plan_reach UM? DEF OUT LEF..."
     exit 2
 }
 
@@ -244,11 +259,60 @@ foreach row {north middle south} {
 }
 puts $out ""
 puts $out "clusters [llength $centres]"
-puts $out [format "farthest standard cell from a cluster: %.1f um (%s)" [expr {$farthest / $units}] $farthest_cell]
+if {$plan_reach eq ""} {
+    puts $out [format "farthest standard cell from a cluster: %.1f um (%s)" [expr {$farthest / $units}] $farthest_cell]
+} else {
+    puts $out [format "farthest standard cell from a cluster: %.1f um (%s), %s the plan's %s um" [expr {$farthest / $units}] \
+        $farthest_cell [expr {$farthest / $units > $plan_reach ? "over" : "within"}] $plan_reach]
+}
 puts $out "half-tied cells [llength $half_tied]"
+
+# CLUSTERS AND MIX OF THE SETTINGS
+# The settings hold plain set commands, read in an interpreter of their own: a grid of
+# clusters and some extra centres, each with the mix and one tie cell of each kind.
+set faults {}
+if {$settings_file ne ""} {
+    set reader [interp create -safe]
+    if {![file isfile $settings_file]} {
+        lappend faults "$settings_file is missing"
+    } elseif {[catch {$reader eval [read [open $settings_file]]} message]} {
+        lappend faults "$settings_file cannot be read: $message"
+    } elseif {[catch {
+        set clusters [expr {[$reader eval set spare_columns] * [$reader eval set spare_rows] + [llength [$reader eval set spare_extra_centres]]}]
+        set wanted {}
+        foreach {kind master count} [$reader eval set spare_mix] {
+            dict incr wanted $master [expr {$count * $clusters}]
+        }
+        dict incr wanted [$reader eval set spare_tie_high] $clusters
+        dict incr wanted [$reader eval set spare_tie_low] $clusters
+    } message]} {
+        lappend faults "$settings_file gives no spare grid, mix or tie cells: $message"
+    } else {
+        set cells [tcl::mathop::+ {*}[dict values $wanted]]
+        puts $out "settings: $clusters clusters of [expr {$cells / $clusters}] cells, $cells spare cells"
+        if {[llength $centres] != $clusters} {
+            lappend faults "[llength $centres] clusters, the settings place $clusters"
+        }
+        foreach master [lsort -unique [concat [dict keys $wanted] [dict keys $by_master]]] {
+            set want [expr {[dict exists $wanted $master] ? [dict get $wanted $master] : 0}]
+            set have [expr {[dict exists $by_master $master] ? [dict get $by_master $master] : 0}]
+            if {$want != $have} {
+                lappend faults "$have spare $master, the settings place $want"
+            }
+        }
+    }
+    interp delete $reader
+}
+foreach fault $faults {
+    puts $out "fault: $fault"
+}
 close $out
 puts [exec cat $out_file]
 if {$half_tied ne {}} {
     puts stderr "half-tied cells: [join [lrange $half_tied 0 9] {, }]"
+    exit 1
+}
+if {$faults ne {}} {
+    puts stderr "spare census: [llength $faults] faults"
     exit 1
 }

@@ -16,10 +16,14 @@ CHECKS_PIN_ORDER   ?= $(GRADE_DIR)/final/pin_order.rst
 spare_checks: spare_checks_layout spare_checks_bad_unchained spare_checks_bad_untied spare_checks_bad_inversion \
               spare_checks_bad_used spare_checks_bad_bist
 
+# The floorplan check runs with the grade's settings and netlist, or with those that a
+# level of its own gives here.
+CHECKS_FLOORPLAN_ENV ?= FLOW_NETLIST=$(GRADE_NETLIST) $(GRADE_ENV)
+
 # $(1) DEF, $(2) log
 define spare_floorplan_check
-CHECK_DEF=$(1) CHECK_PINS_DEF=$(CHECKS_PINS_DEF) CHECK_PIN_ORDER=$(CHECKS_PIN_ORDER) FLOW_NETLIST=$(GRADE_NETLIST) \
-	    $(GRADE_ENV) $(PNR) -log $(2) scripts/check_floorplan.tcl > /dev/null
+CHECK_DEF=$(1) CHECK_PINS_DEF=$(CHECKS_PINS_DEF) CHECK_PIN_ORDER=$(CHECKS_PIN_ORDER) \
+	    $(CHECKS_FLOORPLAN_ENV) $(PNR) -log $(2) scripts/check_floorplan.tcl > /dev/null
 endef
 
 # $(1) fault, $(2) DEF or -

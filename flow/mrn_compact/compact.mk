@@ -183,3 +183,39 @@ runs/$(COMPACT)_beside_1_1.png: $(COMPACT_DIR)/picture/$(COMPACT).png $(COMPACT_
 	convert $(COMPACT_DIR)/picture/mrn_eco1.png \( -size 80x10 xc:white \) $(COMPACT_DIR)/picture/$(COMPACT).png \
 	    -background white -gravity south +append -resize 700x -colors 64 PNG8:$@
 
+include flow/mrn_compact/checks.mk
+
+# HOLD CELLS
+# The hold cells of the compact layout and of release 1.1's by kind, with their area.
+.PHONY: compact_hold_census
+compact_hold_census: $(COMPACT_DIR)/final/$(FLOW_DESIGN).odb $(ECO_DIR)/final/$(FLOW_DESIGN).odb
+	@mkdir -p $(COMPACT_DIR)/census
+	CENSUS_ODB=$(COMPACT_DIR)/final/$(FLOW_DESIGN).odb CENSUS_OUT=$(COMPACT_DIR)/census/hold_$(COMPACT).txt $(COMPACT_ENV) \
+	    $(PNR) -log $(COMPACT_DIR)/census/hold_$(COMPACT).log flow/$(COMPACT)/hold_census.tcl > /dev/null
+	CENSUS_ODB=$(ECO_DIR)/final/$(FLOW_DESIGN).odb CENSUS_OUT=$(COMPACT_DIR)/census/hold_$(ECO).txt $(COMPACT_ENV) \
+	    $(PNR) -log $(COMPACT_DIR)/census/hold_$(ECO).log flow/$(COMPACT)/hold_census.tcl > /dev/null
+	cat $(COMPACT_DIR)/census/hold_$(ECO).txt $(COMPACT_DIR)/census/hold_$(COMPACT).txt
+
+# AREA BY KIND
+# The compact layout's cells and area by kind against release 1.1's.
+.PHONY: compact_area_census
+compact_area_census: $(COMPACT_DIR)/final/$(FLOW_DESIGN).odb $(ECO_DIR)/final/$(FLOW_DESIGN).odb
+	@mkdir -p $(COMPACT_DIR)/census
+	CENSUS_ODB=$(COMPACT_DIR)/final/$(FLOW_DESIGN).odb CENSUS_OUT=$(COMPACT_DIR)/census/area_$(COMPACT).txt $(COMPACT_ENV) \
+	    $(PNR) -log $(COMPACT_DIR)/census/area_$(COMPACT).log flow/$(COMPACT)/area_census.tcl > /dev/null
+	CENSUS_ODB=$(ECO_DIR)/final/$(FLOW_DESIGN).odb CENSUS_OUT=$(COMPACT_DIR)/census/area_$(ECO).txt $(COMPACT_ENV) \
+	    $(PNR) -log $(COMPACT_DIR)/census/area_$(ECO).log flow/$(COMPACT)/area_census.tcl > /dev/null
+	paste $(COMPACT_DIR)/census/area_$(ECO).txt $(COMPACT_DIR)/census/area_$(COMPACT).txt
+
+# CONGESTION MAP
+# The open router's global route of the repaired placement, drawn as a heat map.
+.PHONY: compact_congestion
+compact_congestion: runs/$(COMPACT)_congestion.png
+
+$(COMPACT_DIR)/congestion/repair.png: $(COMPACT_DIR)/repair/$(FLOW_DESIGN).odb flow/$(COMPACT)/congestion.tcl
+	@mkdir -p $(@D)
+	CONGESTION_DEF=$(COMPACT_DIR)/repair/$(FLOW_DESIGN).def CONGESTION_OUT=$(COMPACT_DIR)/congestion/repair QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_splash -exit flow/$(COMPACT)/congestion.tcl > $(COMPACT_DIR)/congestion/log.txt 2>&1
+
+runs/$(COMPACT)_congestion.png: $(COMPACT_DIR)/congestion/repair.png
+	convert $< -resize 450x -colors 64 PNG8:$@

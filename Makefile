@@ -33,11 +33,12 @@ function:
 # Rebuilds every level whose inputs changed, from synthesis to the GDS and the views, runs
 # the sign-off command on each, then the project's own checks on each final netlist and
 # layout: release 1.0, its ECO (1.1), the 950 MHz grade (2.0), the grade's spare base and
-# the metal-only ECO on it (2.1). The layouts are made one after another, since each
-# starts from the one before; the five sign-off runs then go two side by side with the
-# cores split between them. Five side by side ran the machine's 47 GB out of memory in the
-# release run of 2.1, and two runs were killed; each takes up to 12 GB.
-RELEASES       := $(DESIGN) $(ECO) $(GRADE) $(SPARES) $(HYST)
+# the metal-only ECO on it (2.1), and the compact derivative (3.0). The layouts are made
+# one after another, since each of the first five starts from the one before; the six
+# sign-off runs then go two side by side with the cores split between them. Five side by
+# side ran the machine's 47 GB out of memory in the release run of 2.1, and two runs were
+# killed; each takes up to 12 GB.
+RELEASES       := $(DESIGN) $(ECO) $(GRADE) $(SPARES) $(HYST) $(COMPACT)
 SIGNOFF_SIDE_BY_SIDE ?= 2
 SIGNOFF_SHARE  ?= 7
 
@@ -54,6 +55,7 @@ layouts:
 	$(MAKE) --no-print-directory grade
 	$(MAKE) --no-print-directory spares
 	$(MAKE) --no-print-directory hysteresis
+	$(MAKE) --no-print-directory compact
 
 signoff_runs: $(addprefix signoff_run_,$(RELEASES))
 
@@ -67,9 +69,10 @@ release_checks:
 	$(MAKE) --no-print-directory grade_checks
 	$(MAKE) --no-print-directory spares_checks
 	$(MAKE) --no-print-directory hysteresis_checks hysteresis_paths hysteresis_masks
+	$(MAKE) --no-print-directory compact_checks
 
 # One level at a time: its layout, its sign-off run and its own checks.
-.PHONY: signoff_release_1_0 signoff_eco signoff_grade signoff_spares signoff_hysteresis
+.PHONY: signoff_release_1_0 signoff_eco signoff_grade signoff_spares signoff_hysteresis signoff_compact
 signoff_release_1_0:
 	$(MAKE) --no-print-directory gds views signoff/$(DESIGN).power.toml
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -95,6 +98,11 @@ signoff_hysteresis:
 	$(SIGNOFF) run $(HYST_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory hysteresis_checks hysteresis_paths hysteresis_masks
 
+signoff_compact:
+	$(MAKE) --no-print-directory compact
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory compact_checks
+
 final_checks: $(FLOW_DIR)/final/$(FLOW_DESIGN).odb
 	$(MAKE) --no-print-directory own_checks CHECK_STAGE=final
 	$(MAKE) --no-print-directory check_floorplan check_floorplan_bad check_slvt_bad
@@ -119,7 +127,8 @@ placed_checks: check_floorplan check_floorplan_bad check_slvt check_slvt_bad own
 # Each step runs even when an earlier one fails, and the summary line counts them.
 CI_STEPS := function eco_function place placed_equivalence early placed_checks \
             grade_bench grade_place grade_placed_equivalence grade_early grade_placed_checks \
-            hysteresis_bench hysteresis_reset_xcheck
+            hysteresis_bench hysteresis_reset_xcheck \
+            compact_bench compact_place compact_placed_equivalence compact_early compact_placed_checks
 
 .PHONY: test $(addprefix ci-,$(CI_STEPS))
 test:

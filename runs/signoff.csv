@@ -87,6 +87,29 @@ mrn_950mhz_spares,setup_slack_ns,0.014929
 mrn_950mhz_spares,synth_cells,47044
 mrn_950mhz_spares,timed_endpoints,46693
 mrn_950mhz_spares,wire_length_um,583346
+mrn_compact,bench_mbist_clean_cycles,1286
+mrn_compact,bench_mbist_cycles,1286
+mrn_compact,bench_predict_latency_cycles,5
+mrn_compact,bench_predictions_per_cycle,4
+mrn_compact,bench_predictions_per_cycle_strict,4
+mrn_compact,bench_remaps_per_cycle,3
+mrn_compact,bench_remaps_per_cycle_strict,3
+mrn_compact,bench_verifies_per_cycle,3
+mrn_compact,bench_verifies_per_cycle_strict,3
+mrn_compact,bench_verify_latency_cycles,4
+mrn_compact,cell_area_um2,7375.42
+mrn_compact,core_area_um2,16557.8
+mrn_compact,die_area_um2,17153.2
+mrn_compact,die_aspect,2
+mrn_compact,excepted_endpoints,0
+mrn_compact,exceptions,3
+mrn_compact,hold_slack_ns,0.003192
+mrn_compact,period_ns,1.176
+mrn_compact,power_mw,46.494
+mrn_compact,setup_slack_ns,0.029236
+mrn_compact,synth_cells,46084
+mrn_compact,timed_endpoints,46707
+mrn_compact,wire_length_um,561519
 mrn_eco1,bench_mbist_clean_cycles,1286
 mrn_eco1,bench_mbist_cycles,1286
 mrn_eco1,bench_predict_latency_cycles,5

@@ -69,7 +69,7 @@ release_checks:
 	$(MAKE) --no-print-directory grade_checks
 	$(MAKE) --no-print-directory spares_checks
 	$(MAKE) --no-print-directory hysteresis_checks hysteresis_paths hysteresis_masks
-	$(MAKE) --no-print-directory compact_checks
+	$(MAKE) --no-print-directory compact_checks compact_pin_order_doc_check
 
 # One level at a time: its layout, its sign-off run and its own checks.
 .PHONY: signoff_release_1_0 signoff_eco signoff_grade signoff_spares signoff_hysteresis signoff_compact
@@ -101,7 +101,7 @@ signoff_hysteresis:
 signoff_compact:
 	$(MAKE) --no-print-directory compact
 	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory compact_checks
+	$(MAKE) --no-print-directory compact_checks compact_pin_order_doc_check
 
 final_checks: $(FLOW_DIR)/final/$(FLOW_DESIGN).odb
 	$(MAKE) --no-print-directory own_checks CHECK_STAGE=final

@@ -126,8 +126,10 @@ macro clock gates (commit ``0f19ee9``), and again on release 1.1 (run eco3 and i
 release run). The ECO of 1.1 adds no BIST logic, and BIST neither reads nor writes
 ``CTRL.strict_confidence``. The 950 MHz grade of release 2.0 has the same BIST logic,
 and its bench measured 1,286 cycles at 1.052 ns, in the gate-level runs of its
-synthesized and final netlists too (run grade-s3). The specification's limit is 12,000
-cycles.
+synthesized and final netlists too (run grade-s3). The compact derivative of release 3.0
+has the same BIST logic and collars, and its bench measured 1,286 cycles at 1.176 ns, in
+the gate-level runs of its synthesized and final netlists too (run compact-s2). The
+specification's limit is 12,000 cycles.
 
 Traffic during the test
 -----------------------
@@ -138,7 +140,9 @@ The rest of the unit keeps running and answers every port on time:
 - Every load lane of a rename group is presented with remap 0.
 - Every verify is answered 4 cycles after its request with confirm 0, so the load
   replays.
-- Training messages and store-address writes are dropped.
+- Training messages and store-address writes are dropped, and so is a training message
+  whose record read falls in one of the last two busy cycles, although its decision
+  falls after the test (Integration notes, Erratum SP-13).
 - The tracker, the retire frees and the store ring run on, so ``rt_free_keep`` stays
   exact.
 - The load-data bus is not affected.

@@ -16,7 +16,9 @@ through from the patched specification, RTL and ECO script (SC-1 to SC-7). The 9
 grade of release 2.0 was worked through from the plan's timing budget (SG-1 to SG-5), and
 the faults that its runs found are the rows after them (SG-6 to SG-9). The spare cells and
 the metal-only change of release 2.1 were worked through from the plan (SP-1 to SP-7), and
-the faults that the runs and the bench found are the rows after them (SP-8 to SP-13).
+the faults that the runs and the bench found are the rows after them (SP-8 to SP-13). The
+compact derivative of release 3.0 was worked through from the plan (CD-1 to CD-5), and the
+faults that its runs found are the rows after them (CD-6 to CD-7).
 
 The last column names what covers each row. Testbench runs are ``+test=NAME``,
 and a directed case prints ``CASE name ok``. Results are in runs/, not here.
@@ -588,11 +590,84 @@ and a directed case prints ``CASE name ok``. Results are in runs/, not here.
        last two cycles in which BIST is busy is dropped by the RTL
        (``access_valid_next`` in ``mrn_train``), while the interface says that it reads
        a zero row and trains index 0 as a miss. The locked bench never reaches it.
-     - Open: not changed in release 2.1, since it is 1.0's behaviour and the change is
-       metal-only on other logic; the interface text or the RTL must follow the other
-       in a later change.
-     - A bench variant outside the patches shows it (``rn_pred_ssn`` expected d2, seen
-       9); runs/eco_train_hysteresis.rst, Unchecked.
+     - Closed in release 3.0 as an erratum. The drop is the intended behaviour, as for
+       every message that meets a busy cycle, because a read cut off by the collars
+       carries no record. The frozen interface stays as it is (CD-3); the erratum's patch
+       set states the drop in the interface and makes the reference model drop the
+       message at T1, and the integration notes list it for releases 1.0 to 2.1.
+     - ``+test=config``, case ``bist_end_training`` on the compact level's copy:
+       messages whose T1 falls in the last two busy cycles train nothing, and one a
+       cycle later trains index 0. Seen failing on a faulty RTL patch that trains the
+       zero row (``make compact_bench_faults``).
+   * - CD-1
+     - limits
+     - high
+     - 1.0's stitch stage collects every SDFH instance and joins its SI to the previous
+       flop's QN and its SE to a scan-enable leaf. Designed-in spare flops are SDFHx1, so
+       they would be chained, their inputs would leave the tie nets, and the own checks
+       would no longer see them as spares.
+     - A spare stage of the derivative's own between the scan swap and global placement;
+       stitch skips flops whose D is on a tie net (``scan_skip_tie_cells``, empty by
+       default), so 1.0's chains and DEF stay byte for byte.
+     - Census of spares by connection on the compact layout; 16 chains of 355 without
+       spare flops (run compact-s2); 1.0's final DEF byte for byte in the working build
+       and the release run.
+   * - CD-2
+     - budgets
+     - medium
+     - A 2:1 core of 91.1 x 182.2 um gives a die of 93.26 x 184.36 um, an aspect of
+       1.977, which fails the locked 1.99 to 2.01; a 2:1 die at exactly 65% on the
+       0.27 um grid (92.88 um wide) is 17,253 um2, over the 17,200 ceiling.
+     - Die 92.61 x 185.22 um (17,153 um2), 65.2% of the core with 1.0's freeze area and
+       about 66% with spares.
+     - ``die_area_um2`` and ``die_aspect`` goals of the compact sign-off; utilization
+       by the floorplan check.
+   * - CD-3
+     - limits
+     - medium
+     - The sentence of the interface that SP-13 changes is the leading context of the
+       first hunk of 2.1's specification patch, so editing the frozen interface makes
+       that patch fail and 2.1 and 3.0 stop building.
+     - The frozen interface stays as it is; the erratum is a patch set of its own
+       applied after the others to the compact level's copy.
+     - Every earlier patch applies unchanged in the release run; the erratum's case
+       seen failing on an RTL patch that trains the zero row.
+   * - CD-4
+     - limits
+     - medium
+     - A locked open-list row ``*`` matches every key, so rows for earlier levels would
+       pass the lock and a regression there from shared script changes would end
+       SIGNOFF OPEN unseen.
+     - The locked open list has ``mrn_compact:*`` and ``compact_*`` only.
+     - ``lock`` in every configuration.
+   * - CD-5
+     - budgets
+     - medium
+     - 2.1's rule that applies both patch sets rewrites the design file to the grade's
+       1.052 ns and SDC; a derivative that took that copy would run its bench and
+       workload at 1.052 ns against an SDC at 1.176 ns.
+     - The derivative makes its own copy from 1.0's sources with both patch sets and
+       the erratum's, keeping 1.176 ns and the 850 MHz SDC; make checks the period.
+     - ``design`` and ``power`` of the compact sign-off; ``make compact_period_check``,
+       seen failing on a copy at 1.052 ns.
+   * - CD-6
+     - limits
+     - medium
+     - Found in the first compact layout: stitch left 136 flops off the chains, not
+       112, since 24 flops of the design have their D tied by synthesis. A flop of the
+       design that no chain reaches loses its scan load.
+     - A spare flop is a flop whose D is on a tie net and whose QN drives nothing; a
+       flop of the design keeps its load and its chain.
+     - Run compact-t2: 112 flops left off, 16 chains of 355 (5,680 registers).
+   * - CD-7
+     - budgets
+     - medium
+     - Found in run compact-s1: the bump grid of 1.0, centred on the smaller die, puts
+       the outer thirds of the top VSS and bottom VDD pads 0.22 um past the die edge,
+       and sign-off's IR check stops on a feed point on no wire.
+     - The final stage writes a feed point only where the pad lies on its strap; 1.0 to
+       2.1 keep every point, since their pads lie inside the die.
+     - Run compact-s2 ``ir``; the power files of 1.0 to 2.1 unchanged.
 
 We did not add a load-store input carrying its own store-queue result into the
 confirm (DR-2). The unit's verify is table based by design, and the ordering

@@ -341,3 +341,49 @@ layout equal doc/pin_order.rst), and so are the clock, the port budgets and the 
   database into ``build/mrn_950mhz_eco1/views`` (GDS, LEF, Liberty at SS, TT and FF, each
   corner in a session of its own, netlist, SPEF of each corner and the three modes' SDC at
   each corner, from the grade's SDCs); ``make spares`` writes the spare base's.
+
+Release 3.0: the compact derivative
+===================================
+
+Release 3.0 is release 2.1's function (CTRL bits 2 and 3, reset value 4'b0011) at 850
+MHz in a die 20% smaller, for cores with less room for the block. The clock, the port
+budgets, the modes and the SDCs are release 1.0's (constraints/mrn_func.sdc,
+mrn_shift.sdc, mrn_mbist.sdc), and so is every target but the outline.
+
+- Outline: 92.61 x 185.22 um (17,153 um2), 2:1, against 1.0's 103.68 x 207.36 um, with
+  the core 1.08 um inside the die on every side. 64 copies give back 0.278 mm2.
+- Ports: 1.1's names, edges and order along each edge, on the same layers and with the
+  same shapes. Positions along an edge are 1.1's scaled by 0.8932 and snapped to the
+  0.048 um tracks, at least 0.096 um apart. Each load-data bit leaves the south edge at
+  the x at which it enters the north edge. ``clk`` stands at y 92.604 um and ``rst_n`` at
+  91.740 um on the west edge. doc/pin_order_compact.rst gives every position; the order
+  of its tables is doc/pin_order.rst's, so a neighbour's wiring keeps its order and only
+  shrinks with the edge.
+- Spares: 2.1's mix and count designed in (1,008 cells in 56 clusters, names
+  ``spare_c<cluster>_``, dont_touch, inputs tied, outputs open), spread over the core
+  from the first layout (Specification, The compact derivative). The spare flops are
+  sinks of the clock tree and on no chain.
+- Scan: 16 chains of 355 flops, each inverting; the scan ports and their order are
+  1.1's.
+- Timing, power and IR drop (run compact-s2): setup +29.2 ps at SS in func and mbist,
+  hold +11.1 ps at FF and +24.1 ps at SS, shift hold +3.2 ps at FF (``scan_en``, the
+  least margin of the block); port registers within 14.4 ps of the mean at SS,
+  clock-pin slew 33.1 ps at TT; 46.49 mW at the workload and 1.33% of IR drop on the
+  worst rail, both estimates. The block is fed by bumps at a 50 um pitch, two columns
+  of four a supply on this die (signoff/mrn_compact.power.toml).
+- Views: ``make compact`` writes the hand-off set into ``build/mrn_compact/views``:
+  GDS, LEF, Liberty at SS, TT and FF (each corner in a session of its own), netlist,
+  SPEF of each corner and the three modes' SDC at each corner.
+
+Erratum SP-13
+-------------
+
+This erratum holds for releases 1.0, 1.1, 2.0 and 2.1, whose hardware behaves as release
+3.0's. A training message whose record read (T1) falls in one of the last two cycles in
+which BIST is busy is dropped and makes no predictor write, although its decision (T3)
+falls after the test. The Interface of those releases (Training, and the end of BIST)
+says instead that it reads a zero row and trains index 0. The drop is the intended
+behaviour, as for every other message that meets a busy cycle, since a read cut off by
+the collars carries no record. A dropped message costs one training and the load-store
+unit needs no change. Release 3.0's Interface states the drop; its bench shows it in
+``+test=config`` (case ``bist_end_training``).

@@ -587,3 +587,129 @@ script finds the spares by their connections (every input but a flop's clock on 
 net, output open), and the change keeps a list of the spares that it used; a used
 spare keeps its name. Its route stage routes the nets whose pins changed with every
 other net held, so that nothing else moves.
+
+The compact derivative
+======================
+
+Release 3.0 is the block for cores with less room: release 2.1's function (CTRL bits 2
+and 3) at 850 MHz, as a new implementation from synthesis, in a die 20% smaller than
+1.0's. The clock, modes, port budgets, SDCs and every target but the outline are 1.0's.
+The level is ``mrn_compact``; its stages run 1.0's scripts with the settings of
+flow/mrn_compact/settings.tcl read over 1.0's, and a spare stage of its own.
+
+Outline
+-------
+
+The die stays 2:1 on 1.0's 0.27 um grid with 1.0's core margin of 1.08 um, and holds
+1.0's routed cells, taps and macros at its freeze (10,790 um2) at about 65% of the core,
+where 1.0 has 52%. The widest die whose area stays under the ceiling of 17,200 um2 is
+
+==========================================  ====================
+figure                                      value
+==========================================  ====================
+die                                         92.61 x 185.22 um
+aspect                                      2.000
+die area                                    17,153 um2 (1.0: 21,499)
+core                                        90.45 x 183.06 um, 16,558 um2
+1.0's freeze area over the core             65.2%
+next step of the grid (W = 92.88 um)        17,253 um2, over the ceiling
+==========================================  ====================
+
+The floorplan reports 57.3% for the synthesized cells, taps and macros and stops above
+66%, the share that 1.0's freeze area and the spares take together.
+
+Floorplan
+---------
+
+The arrangement is 1.0's, since the data flow is unchanged, and the 20% comes out of the
+standard-cell area between the macros. The same 18 macros (3,269 um2) stand in the same
+columns and orientations, stacked at the same pitches and centred in height, so the
+predictor columns (135 um) leave strips of 23.1 um north and 22.7 um south for the bus
+stages, configuration, BIST controller and tracker frees (1.0: 35 um). The bus crosses
+the columns on M5 and M7.
+
+=================  ==============  ==============
+item               1.0             compact
+=================  ==============  ==============
+column A           x 39.47 um      x 31.70 um
+column B           x 52.87 um      x 45.09 um
+records            x 71.87 um      x 63.23 um
+store tables       x 79.22 um      x 70.58 um
+west band          38.29 um        30.35 um
+training band      3.56 um         2.81 um
+channel cB         4.70 um         4.70 um
+channels cR, cS    6.80 um         6.80 um
+=================  ==============  ==============
+
+The ports are 1.1's, on the same edges and in the same order along each edge. Each
+position along its edge is scaled by 0.8932 (92.61 / 103.68, and 185.22 / 207.36 on the
+east and west edges), snapped to the pin layer's tracks (0.048 um) and held at least two
+tracks from its neighbour, and each port keeps its distance from its edge
+(scripts/scale_pins.tcl). The 288 load-data bits and their valid come out at the same x
+on the north and south edges, and ``clk`` stays at the middle of the west edge (y 92.604
+um) with ``rst_n`` 0.86 um below it.
+
+Pin-side channels
+-----------------
+
+The channels carry the collar muxes, row registers and hold cells of each macro's inputs,
+and the routing into its pins. Sized from the counts alone, with the hold cells that the
+compact layout put at macro inputs (at most 44 on one 32x46, 0.42 a pin, run compact-t2),
+one cell a pin gives 2.62 um beside a 128x64 and 3.77 um beside a 32x46. With those
+widths global routing was clean and setup read +45.7 ps there, but the router left 36
+violations after three calls, shorts on M6 at the pin edges of predictor columns A and B
+(run compact-t3). The channels therefore keep 1.0's widths, 4.70 and 6.80 um, which the
+routing into the pins needs rather than the cells; the densest channel is 68.7% full
+(1.0: 64.4%).
+
+Spare cells
+-----------
+
+The derivative carries release 2.1's spares from its first layout: the same mix of 18
+cells a cluster (Spare cells of the 950 MHz grade) in 56 clusters, 1,008 cells of
+126.6 um2. 50 clusters stand on a 5 by 10 grid over the core at 18.09 by 18.31 um, so
+that no point of the core is more than 12.9 um from a grid centre, and six more stand
+beside the configuration registers, the training decision and the verify result logic.
+The keep-outs are 2.1's (macros with two rows, the predictor banks' whole pin-side
+channel, 2 um beside a record or store table bank).
+
+The spare stage runs after the scan swap and before global placement: it places each
+cell as a fixed cell in free sites within 8 um of its centre, with a free site on each
+side, ties every input but a flop's clock to the cluster's own tie cells, and joins the
+flops' clock pins to the clock net, so that the tree builder takes them as ordinary
+sinks. The cells are dont_touch and named ``spare_c<cluster>_``. The stitch stage leaves
+a flop off the chains when its D is on a tie net and its QN drives nothing, a setting
+empty in 1.0's settings.
+
+Hold plan
+---------
+
+The repair stages aim at 12 ps of hold, where 1.0 aims at 15: the flow's extraction read
+hold at FF up to 9 ps above sign-off's on 1.0's layouts, and the SDC's 8 ps of hold
+uncertainty stands apart from the margin. Hold is repaired with the kit's hold cells,
+which the dont-use list bars elsewhere, since they give the most delay per area:
+
+============  ============  ===========  ==============
+cell (RVT)    area (um2)    delay at FF  ps per um2
+============  ============  ===========  ==============
+BUFx2         0.073         16.7 ps      229
+HB1xp67       0.058         14.8 ps      254
+HB2xp67       0.073         21.7 ps      298
+HB3xp67       0.087         29.4 ps      336
+HB4xp67       0.102         37.8 ps      371
+============  ============  ===========  ==============
+
+Delays are the Liberty's at its second slew and load. Port registers keep their clock
+within 30 ps of the mean, so an input needs only the skew, the hold time and the margin.
+The hold cells saved against 1.1 pay for the spares (runs/compact.rst).
+
+Power grid
+----------
+
+The grid is 1.0's structure laid again for the die: M1 rails with M2 follow-pins, M8
+straps between rail pairs, M9 straps of 0.98 um at a 3 um pitch set off to the channel
+between the predictor columns, and M7 rungs over the macros. Each supply has bumps on a
+50 um grid with 16 um pads, two columns by four rows on this die; a pad feeds the M9
+straps under it at the middle of each third of the pad that lies on the strap. The power
+is about 1.1's in 20% less area, so the drop rises toward, but stays within, 3% on each
+rail.

@@ -490,3 +490,63 @@ runs that decided something are beside this table.
      - 0
      - --
      - release.rst
+   * - compact-t1
+     - work tree after ``7f4a029``
+     - trial, floorplan to global route
+     - +24.6 (placed), +29.1 (global route)
+     - 0
+     - --
+     - 0
+     - --
+     - 65.46%
+     - compact.rst
+   * - compact-t2
+     - ``fb90db1``
+     - spares off the chains, hold cells, 12 ps; to the final stage
+     - +13.4 (flow)
+     - 0
+     - +12.2 (flow)
+     - 0
+     - 0 router
+     - 65.12%
+     - compact.rst
+   * - compact-s1
+     - work tree before ``fb90db1``
+     - whole sign-off of compact-t2
+     - +29.2
+     - 0
+     - +11.1, +3.2 (shift)
+     - --
+     - 0
+     - --
+     - compact.rst
+   * - compact-t3
+     - ``fb90db1``, one hold cell a pin
+     - channels sized from the counts, to detailed route
+     - +45.7 (global route)
+     - 0
+     - +9.9 (flow)
+     - 0
+     - 36 router
+     - 65.72%
+     - compact.rst
+   * - compact-t4
+     - work tree before ``fb90db1``
+     - routed ECO at 15 ps of hold
+     - +13.3 (flow)
+     - 0
+     - +15.2 (flow)
+     - 0
+     - 0 router
+     - 65.51%
+     - compact.rst
+   * - compact-s2
+     - ``fb90db1``
+     - whole sign-off of compact-t2, --record
+     - +29.2
+     - 0
+     - +11.1, +3.2 (shift)
+     - --
+     - 0
+     - 65.12%
+     - compact.rst

@@ -219,3 +219,16 @@ $(COMPACT_DIR)/congestion/repair.png: $(COMPACT_DIR)/repair/$(FLOW_DESIGN).odb f
 
 runs/$(COMPACT)_congestion.png: $(COMPACT_DIR)/congestion/repair.png
 	convert $< -resize 450x -colors 64 PNG8:$@
+
+# PIN ORDER OF 3.0
+# The Pin order of the compact layout, written from its final DEF and committed as
+# doc/pin_order_compact.rst; the release checks compare it with one written from the DEF
+# of this build.
+.PHONY: compact_pin_order_doc compact_pin_order_doc_check
+compact_pin_order_doc: $(COMPACT_DIR)/final/$(FLOW_DESIGN).odb
+	tclsh scripts/pin_order.tcl $(COMPACT_DIR)/final/$(FLOW_DESIGN).def doc/pin_order_compact.rst
+
+compact_pin_order_doc_check: $(COMPACT_DIR)/final/$(FLOW_DESIGN).odb
+	@mkdir -p $(COMPACT_DIR)/final/pin_order
+	tclsh scripts/pin_order.tcl $(COMPACT_DIR)/final/$(FLOW_DESIGN).def $(COMPACT_DIR)/final/pin_order/pin_order.rst
+	diff doc/pin_order_compact.rst $(COMPACT_DIR)/final/pin_order/pin_order.rst

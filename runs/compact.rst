@@ -129,6 +129,10 @@ went back to 12 ps, since +3.2 ps holds at sign-off with the SDC's 8 ps of uncer
     PASS  goals        8 of 8 items passed, 0 s
     SIGNOFF PASS mrn_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+**compact-r1** (``--release`` on the working build of ``3c41c96``, whose compact layout
+is that of compact-s2). ``SIGNOFF PASS mrn_compact: 29 passed``; the release bars found
+nothing open, and ``record`` passed against the rows of compact-s2 (26 minutes).
+
 Own checks
 ----------
 

@@ -1,3 +1,43 @@
+Release 3.0
+===========
+
+The release run of 3.0 was made on a clean clone of commit ``3c41c96``, made beside the
+locked limits, with an empty build folder and an empty home folder: ``make signoff
+SIGNOFF_FLAGS_mrn_compact=--record`` (8 threads for the layouts). It took 144 minutes:
+the six layouts one after another in 36 minutes (a CI run and the compact level's
+``--release`` run on the working build beside it), the six sign-off runs two side by side
+at 7 cores each in 80 minutes (up to 25 GB in use), and the own checks of all six
+layouts in 26 minutes. The six verdicts::
+
+    SIGNOFF PASS mrn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_950mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_950mhz_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_950mhz_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` was judged and passed in all six; ``record`` passed for the first five and was
+written for the compact level, whose rows equal those of run compact-s2 (runs/signoff.csv
+unchanged). Every ECO and erratum patch applied unchanged. The final DEFs are byte for
+byte those of the working build: 1.0 ``c0e444c9...``, 1.1 ``8f325075...``, 2.0
+``a31240df...``, the spare base ``ec30e2e7...``, 2.1 ``402b8c5e...`` and 3.0
+``e5141e96...`` (run compact-t2), and the committed power files came out unchanged. The own
+checks of all six layouts (``make release_checks``) passed, every bad-input case failing
+as it must: on the compact layout the floorplan check against its plan and the locked
+outline goals, SLVT (0%), the Pin order with 1.1's order on every edge and the load-data
+bus at one x, the spare census (56 clusters of 18, farthest standard cell 16.4 um), scan
+flush, four-state reset runs, BIST paths, the five spare faults of 2.1, and
+doc/pin_order_compact.rst equal to the one written from this build.
+
+``signoff run signoff/mrn_compact.toml --release`` on the same build (26 minutes) ended::
+
+    SIGNOFF PASS mrn_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars found nothing open, and ``record`` passed against the rows just written.
+
+The continuous-integration run of ``44df750`` on a clean clone passed: 18 passed,
+0 failed, in 19 min 35 s, run beside the release run and a ``--release`` run.
+
 Release 2.1
 ===========
 

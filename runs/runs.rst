@@ -550,3 +550,13 @@ runs that decided something are beside this table.
      - 0
      - 65.12%
      - compact.rst
+   * - compact-r1
+     - ``3c41c96``, working build
+     - ``--release`` of the compact level
+     - +29.2
+     - 0
+     - +11.1, +3.2 (shift)
+     - --
+     - 0
+     - --
+     - compact.rst

@@ -560,3 +560,13 @@ runs that decided something are beside this table.
      - 0
      - --
      - compact.rst
+   * - release-3.0
+     - ``3c41c96``, clean clone beside the lock
+     - whole sign-off of the six levels, --release of 3.0
+     - +29.2 (3.0), +14.9 (2.1), +15.9 (2.0), +33.9 (1.1), +34.7 (1.0)
+     - 0
+     - +11.1, +3.2 (shift, 3.0)
+     - --
+     - 0
+     - --
+     - release.rst

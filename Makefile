@@ -16,6 +16,7 @@ include flow/mrn_950mhz/grade.mk
 include flow/mrn_950mhz_spares/spares.mk
 include eco/hysteresis.mk
 include flow/mrn_compact/compact.mk
+include eco/interleave.mk
 include scripts/checks.mk
 include scripts/spare_checks.mk
 
@@ -33,12 +34,12 @@ function:
 # Rebuilds every level whose inputs changed, from synthesis to the GDS and the views, runs
 # the sign-off command on each, then the project's own checks on each final netlist and
 # layout: release 1.0, its ECO (1.1), the 950 MHz grade (2.0), the grade's spare base and
-# the metal-only ECO on it (2.1), and the compact derivative (3.0). The layouts are made
-# one after another, since each of the first five starts from the one before; the six
-# sign-off runs then go two side by side with the cores split between them. Five side by
-# side ran the machine's 47 GB out of memory in the release run of 2.1, and two runs were
-# killed; each takes up to 12 GB.
-RELEASES       := $(DESIGN) $(ECO) $(GRADE) $(SPARES) $(HYST) $(COMPACT)
+# the metal-only ECO on it (2.1), the compact derivative (3.0) and the metal-only ECO on
+# it (3.1). The layouts are made one after another, since each ECO and the spare base
+# start from the layout before; the seven sign-off runs then go two side by side with the
+# cores split between them. Five side by side ran the machine's 47 GB out of memory in
+# the release run of 2.1, and two runs were killed; each takes up to 12 GB.
+RELEASES       := $(DESIGN) $(ECO) $(GRADE) $(SPARES) $(HYST) $(COMPACT) $(INTERLEAVE)
 SIGNOFF_SIDE_BY_SIDE ?= 2
 SIGNOFF_SHARE  ?= 7
 
@@ -56,6 +57,7 @@ layouts:
 	$(MAKE) --no-print-directory spares
 	$(MAKE) --no-print-directory hysteresis
 	$(MAKE) --no-print-directory compact
+	$(MAKE) --no-print-directory interleave
 
 signoff_runs: $(addprefix signoff_run_,$(RELEASES))
 
@@ -70,9 +72,10 @@ release_checks:
 	$(MAKE) --no-print-directory spares_checks
 	$(MAKE) --no-print-directory hysteresis_checks hysteresis_paths hysteresis_masks
 	$(MAKE) --no-print-directory compact_checks compact_pin_order_doc_check
+	$(MAKE) --no-print-directory interleave_checks interleave_paths interleave_masks
 
 # One level at a time: its layout, its sign-off run and its own checks.
-.PHONY: signoff_release_1_0 signoff_eco signoff_grade signoff_spares signoff_hysteresis signoff_compact
+.PHONY: signoff_release_1_0 signoff_eco signoff_grade signoff_spares signoff_hysteresis signoff_compact signoff_interleave
 signoff_release_1_0:
 	$(MAKE) --no-print-directory gds views signoff/$(DESIGN).power.toml
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -102,6 +105,11 @@ signoff_compact:
 	$(MAKE) --no-print-directory compact
 	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory compact_checks compact_pin_order_doc_check
+
+signoff_interleave:
+	$(MAKE) --no-print-directory interleave
+	$(SIGNOFF) run $(INTERLEAVE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory interleave_checks interleave_paths interleave_masks
 
 final_checks: $(FLOW_DIR)/final/$(FLOW_DESIGN).odb
 	$(MAKE) --no-print-directory own_checks CHECK_STAGE=final

@@ -2,13 +2,17 @@
 # A spare is told by its connections: every input but a clock pin on a net that a tie cell
 # drives, and no output on a net. Tie cells whose nets reach spares alone count with them.
 # With -settings, the spares must be the clusters and mix that the settings file places;
-# with -plan_reach, the farthest cell is given against the plan's distance.
+# with -plan_reach, the farthest cell is given against the plan's distance. With -used, the
+# spares that an ECO joined (one name and master a line) are counted as used: each must be
+# in the layout and no longer a spare, and the settings' mix less those is due.
 set settings_file ""
 set plan_reach ""
+set used_file ""
 while {[string match -* [lindex $argv 0]]} {
     switch -- [lindex $argv 0] {
         -settings { set settings_file [lindex $argv 1] }
         -plan_reach { set plan_reach [lindex $argv 1] }
+        -used { set used_file [lindex $argv 1] }
         default {
             puts stderr "spare_census.tcl: unknown option [lindex $argv 0]"
             exit 2
@@ -19,7 +23,7 @@ while {[string match -* [lindex $argv 0]]} {
 lassign $argv def_file out_file
 set lef_files [lrange $argv 2 end]
 if {$def_file eq "" || $out_file eq "" || $lef_files eq {}} {
-    puts stderr "usage: spare_census.tcl ?-settings FILE? ?-plan_reach UM? DEF OUT LEF..."
+    puts stderr "usage: spare_census.tcl ?-settings FILE? ?-plan_reach UM? ?-used FILE? DEF OUT LEF..."
     exit 2
 }
 
@@ -267,10 +271,34 @@ if {$plan_reach eq ""} {
 }
 puts $out "half-tied cells [llength $half_tied]"
 
+# USED SPARES
+set faults {}
+set used {}
+if {$used_file ne ""} {
+    if {![file isfile $used_file]} {
+        lappend faults "$used_file is missing"
+    } else {
+        set channel [open $used_file]
+        foreach line [split [string trim [read $channel]] \n] {
+            lassign $line name master
+            if {![dict exists $masters $name]} {
+                lappend faults "used spare $name is not in the layout"
+            } elseif {[dict get $masters $name] ne $master} {
+                lappend faults "used spare $name is [dict get $masters $name], the list says $master"
+            } elseif {[dict exists $spares $name]} {
+                lappend faults "used spare $name is still a spare by its connections"
+            } else {
+                dict incr used $master
+            }
+        }
+        close $channel
+    }
+    puts $out "used spares [tcl::mathop::+ 0 {*}[dict values $used]]: [join [lmap {master count} $used {string cat "$count $master"}] {, }]"
+}
+
 # CLUSTERS AND MIX OF THE SETTINGS
 # The settings hold plain set commands, read in an interpreter of their own: a grid of
 # clusters and some extra centres, each with the mix and one tie cell of each kind.
-set faults {}
 if {$settings_file ne ""} {
     set reader [interp create -safe]
     if {![file isfile $settings_file]} {
@@ -285,11 +313,15 @@ if {$settings_file ne ""} {
         }
         dict incr wanted [$reader eval set spare_tie_high] $clusters
         dict incr wanted [$reader eval set spare_tie_low] $clusters
+        set placed [tcl::mathop::+ {*}[dict values $wanted]]
+        dict for {master count} $used {
+            dict incr wanted $master -$count
+        }
     } message]} {
         lappend faults "$settings_file gives no spare grid, mix or tie cells: $message"
     } else {
         set cells [tcl::mathop::+ {*}[dict values $wanted]]
-        puts $out "settings: $clusters clusters of [expr {$cells / $clusters}] cells, $cells spare cells"
+        puts $out "settings: $clusters clusters of [expr {$placed / $clusters}] cells, $placed spare cells, $cells of them left"
         if {[llength $centres] != $clusters} {
             lappend faults "[llength $centres] clusters, the settings place $clusters"
         }

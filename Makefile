@@ -132,23 +132,77 @@ check_slvt_bad:
 placed_checks: check_floorplan check_floorplan_bad check_slvt check_slvt_bad own_checks
 
 # CONTINUOUS INTEGRATION
-# Each step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := function eco_function place placed_equivalence early placed_checks \
-            grade_bench grade_place grade_placed_equivalence grade_early grade_placed_checks \
-            hysteresis_bench hysteresis_reset_xcheck \
-            compact_bench compact_place compact_placed_equivalence compact_early compact_placed_checks
+# The steps run in chains side by side, one after another within a chain. Steps that share
+# a patched copy, a synthesis or a layout stage stay in one chain, because every make
+# rewrites the stamps of the stages that its target needs, and two makes must never write
+# one folder at once. The thread counts of the chains add up to the machine's 15 cores.
+CI_CHAINS          := grade compact function layout
+CI_CHAIN_grade     := eco_function grade_bench grade_place grade_placed_equivalence grade_early grade_placed_checks
+CI_CHAIN_compact   := compact_bench compact_place compact_placed_equivalence compact_early compact_placed_checks
+CI_CHAIN_function  := function hysteresis_bench hysteresis_reset_xcheck interleave_bench interleave_reset_xcheck
+CI_CHAIN_layout    := place placed_equivalence early placed_checks
+CI_THREADS_grade   := 6
+CI_THREADS_compact := 3
+CI_THREADS_function := 3
+CI_THREADS_layout  := 3
+CI_STEPS           := $(foreach chain,$(CI_CHAINS),$(CI_CHAIN_$(chain)))
+CI_LOGS            := build/ci
 
+$(foreach chain,$(CI_CHAINS),$(foreach step,$(CI_CHAIN_$(chain)),$(eval CI_CHAIN_OF_$(step) := $(chain))))
+ci_threads = $(if $(1),PNR_THREADS=$(1) SIGNOFF_CORES=$(1) SYNTH_THREADS=$(1) SIM4_THREADS=$(1))
+
+# ORDER OF THE STEPS
+# The grade's placed checks also wait for the layout chain, whose stamps they rewrite. A
+# step of CI_STEPS that no chain holds runs alone after all the others.
+ci_order = $(if $(word 2,$(1)),$(eval ci-$(word 2,$(1)): | ci-$(word 1,$(1)))$(call ci_order,$(wordlist 2,$(words $(1)),$(1))))
+CI_CHAINED         := $(foreach chain,$(CI_CHAINS),$(filter $(CI_STEPS),$(CI_CHAIN_$(chain))))
+CI_ALONE           := $(filter-out $(CI_CHAINED),$(CI_STEPS))
+
+$(foreach chain,$(CI_CHAINS),$(call ci_order,$(filter $(CI_STEPS),$(CI_CHAIN_$(chain)))))
+$(call ci_order,$(CI_ALONE))
+$(if $(CI_ALONE),$(eval ci-$(firstword $(CI_ALONE)): | $(addprefix ci-,$(CI_CHAINED))))
+$(if $(filter grade_placed_checks,$(CI_STEPS)),$(eval ci-grade_placed_checks: | $(addprefix ci-,$(filter $(CI_STEPS),$(CI_CHAIN_layout)))))
+
+# A step's own make runs one recipe at a time, so that its chain's thread count holds.
+ifdef CI_CHAIN
+.NOTPARALLEL:
+endif
+
+# RUN AND SUMMARY
+# Every step runs even when an earlier one fails. Its output goes to build/ci/STEP.log and
+# is printed at the end in the order of CI_STEPS, before the step times and the summary line.
 .PHONY: test $(addprefix ci-,$(CI_STEPS))
 test:
-	@passed=0; failed=0; for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
-	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(words $(CI_CHAINS)) $(addprefix ci-,$(CI_STEPS)); \
+	seconds=$$(($$(date +%s) - start)); \
+	passed=0; failed=0; failures=; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; cat $(CI_LOGS)/$$step.log 2> /dev/null; \
+	    result=FAILED; read result took chain threads 2> /dev/null < $(CI_LOGS)/$$step.result; \
+	    if [ "$$result" = passed ]; then passed=$$((passed + 1)); else result=FAILED; failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	    echo "=== $$step $$result"; \
 	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	echo "=== step                        chain     threads  seconds  result"; \
+	for step in $(CI_STEPS); do \
+	    result=FAILED; took=-; chain=-; threads=-; read result took chain threads 2> /dev/null < $(CI_LOGS)/$$step.result; \
+	    printf '    %-28s %-9s %7s %8s  %s\n' $$step $$chain $$threads $$took $$result; \
+	done; \
+	echo "all steps in $$seconds s"; \
+	echo "$$passed passed, $$failed failed"; \
+	if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
+	test $$failed -eq 0
 
 $(addprefix ci-,$(CI_STEPS)): ci-%:
-	$(MAKE) --no-print-directory $*
+	@echo "=== $* started"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* CI_CHAIN=$(or $(CI_CHAIN_OF_$*),alone) $(call ci_threads,$(CI_THREADS_$(CI_CHAIN_OF_$*))) \
+	    > $(CI_LOGS)/$*.log 2>&1; then result=passed; else result=FAILED; fi; \
+	seconds=$$(($$(date +%s) - start)); \
+	echo "$$result $$seconds $(or $(CI_CHAIN_OF_$*),alone) $(or $(CI_THREADS_$(CI_CHAIN_OF_$*)),default)" > $(CI_LOGS)/$*.result; \
+	echo "=== $* $$result, $$seconds s"
 
 # SIGN-OFF SUPPLY FEED POINTS
 # Written from the routed M9 straps by the final stage; committed so that the sign-off

@@ -570,3 +570,43 @@ runs that decided something are beside this table.
      - 0
      - --
      - release.rst
+   * - interleave-e1
+     - working tree before ``7d09a47``
+     - ECO edit and route on 3.0, driver swap alone (48 nets)
+     - -473.5 (flow)
+     - --
+     - --
+     - --
+     - 0 (router)
+     - 65.12%
+     - eco_bank_interleave.rst
+   * - interleave-e2, interleave-t1
+     - working tree before ``7d09a47``
+     - 12 spare buffers on the sums' decode nets (64 nets); --only timing
+     - +30.6 (flow), +29.4
+     - 0
+     - +3.5 (shift)
+     - --
+     - 0 (router)
+     - 65.12%
+     - eco_bank_interleave.rst
+   * - interleave-e3, interleave-s1
+     - working tree before ``7d09a47``
+     - 18 spare buffers, nearest to the driver (73 nets); whole sign-off, --record
+     - +28.1
+     - 0
+     - +9.9, +3.2 (shift)
+     - --
+     - 0
+     - 65.12%
+     - eco_bank_interleave.rst
+   * - interleave-e4, interleave-s2
+     - ``7d09a47``
+     - inverters' buffers toward the loads (73 nets); whole sign-off, --record
+     - +29.1
+     - 0
+     - +10.5, +3.7 (shift)
+     - --
+     - 0
+     - 65.12%
+     - eco_bank_interleave.rst

@@ -110,6 +110,32 @@ mrn_compact,setup_slack_ns,0.029236
 mrn_compact,synth_cells,46084
 mrn_compact,timed_endpoints,46707
 mrn_compact,wire_length_um,561519
+mrn_compact_eco1,bench_mbist_clean_cycles,1286
+mrn_compact_eco1,bench_mbist_cycles,1286
+mrn_compact_eco1,bench_predict_latency_cycles,5
+mrn_compact_eco1,bench_predictions_per_cycle,4
+mrn_compact_eco1,bench_predictions_per_cycle_strict,4
+mrn_compact_eco1,bench_random_lookups_per_group,3.28
+mrn_compact_eco1,bench_remaps_per_cycle,3
+mrn_compact_eco1,bench_remaps_per_cycle_strict,3
+mrn_compact_eco1,bench_straight_line_groups_per_cycle,1
+mrn_compact_eco1,bench_straight_line_lookups_per_group,4
+mrn_compact_eco1,bench_verifies_per_cycle,3
+mrn_compact_eco1,bench_verifies_per_cycle_strict,3
+mrn_compact_eco1,bench_verify_latency_cycles,4
+mrn_compact_eco1,cell_area_um2,7375.42
+mrn_compact_eco1,core_area_um2,16557.8
+mrn_compact_eco1,die_area_um2,17153.2
+mrn_compact_eco1,die_aspect,2
+mrn_compact_eco1,excepted_endpoints,0
+mrn_compact_eco1,exceptions,3
+mrn_compact_eco1,hold_slack_ns,0.003692
+mrn_compact_eco1,period_ns,1.176
+mrn_compact_eco1,power_mw,46.4973
+mrn_compact_eco1,setup_slack_ns,0.029057
+mrn_compact_eco1,synth_cells,46159
+mrn_compact_eco1,timed_endpoints,46707
+mrn_compact_eco1,wire_length_um,561927
 mrn_eco1,bench_mbist_clean_cycles,1286
 mrn_eco1,bench_mbist_cycles,1286
 mrn_eco1,bench_predict_latency_cycles,5

@@ -18,7 +18,10 @@ the faults that its runs found are the rows after them (SG-6 to SG-9). The spare
 the metal-only change of release 2.1 were worked through from the plan (SP-1 to SP-7), and
 the faults that the runs and the bench found are the rows after them (SP-8 to SP-13). The
 compact derivative of release 3.0 was worked through from the plan (CD-1 to CD-5), and the
-faults that its runs found are the rows after them (CD-6 to CD-7).
+faults that its runs found are the rows after them (CD-6 to CD-7). The bank interleave of
+release 3.1 starts from a fault found by reading release 3.0 (BI-0); its plan was worked
+through (BI-1 to BI-5), and the faults that its runs and readings found are the rows after
+them (BI-6 to BI-8).
 
 The last column names what covers each row. Testbench runs are ``+test=NAME``,
 and a directed case prints ``CASE name ok``. Results are in runs/, not here.
@@ -668,6 +671,105 @@ and a directed case prints ``CASE name ok``. Results are in runs/, not here.
      - The final stage writes a feed point only where the pad lies on its strap; 1.0 to
        2.1 keep every point, since their pads lie inside the die.
      - Run compact-s2 ``ir``; the power files of 1.0 to 2.1 unchanged.
+   * - BI-0
+     - operation
+     - medium
+     - Found by reading release 3.0: the bank is ``index[11:9]``, PC bits 13:11 folded
+       with 25:23. The loads of a rename group lie in one 2 KB window, so in
+       straight-line code they all ask for one bank and every lane but the first goes
+       unpredicted. The workload run reaches four lookups a cycle only because its PCs
+       are built for bank ``lane * 2``.
+     - Release 3.1 takes the bank from the fold's low bits, ``index = {f[2:0], f[8:3],
+       f[11:9]}``, in metal alone on 3.0's routed database. Releases 1.0 to 3.0 keep
+       the old bank as a known limitation (integration notes).
+     - ``+test=train``, case ``straight_line``: 4.00 lookups a group on 3.1's copy,
+       1.01 on a bench-only copy of 3.0's function; seen failing on an RTL patch that
+       keeps the old bank bits.
+   * - BI-1
+     - limits
+     - medium
+     - Moving the loads of the fold nets touches six index D pins a slot and every
+       decode pin of the bank bits (176 pins on 3.0's netlist), and a goal of "about 70"
+       nets rerouted would let the router move neighbours unseen.
+     - Swap the drivers of each slot's six fold nets, so that every load stays. Goals
+       of 0 cells added, removed, moved or resized and at most the gate-level plan's
+       exact net count (73 with the spare buffers of BI-6 and BI-7).
+     - The ECO's sign-off ``frozen`` and ``goals``; the gate-level table in
+       runs/eco_bank_interleave.rst; the route stage stops on any net outside the plan
+       (seen failing on a plan without one of its nets).
+   * - BI-2
+     - limits
+     - medium
+     - Had synthesis merged the fold into the decode, rebuilding three-input folds
+       would take 48 spare XOR2 where the die has 56 and the clusters beside the
+       ``rn_pc`` logic have 6.
+     - The plan reads 3.0's netlist first. It found the decode on the fold's nets:
+       each bit of slots 0 to 7 comes from one XOR2x2 (bits 11:9) or one full adder's
+       inverted sum (bits 2:0, eight of them through an inverter), and the decode's
+       AND and NOR gates hang on those nets.
+     - The netlist reading in runs/eco_bank_interleave.rst; the edit checks every
+       swapped net by the cells' Liberty functions; ``equiv`` of the ECO's sign-off.
+   * - BI-3
+     - budgets
+     - low
+     - The decode moves behind the three-input fold, and index bits 2:0 lose a level of
+       hold delay.
+     - 3.0's setup at SS of every ``want`` register and hold at FF of index bits 11:9
+       and 2:0 read before the edit. The plan's 9 ps by which the flow was thought to
+       read hold above sign-off compared two paths in two modes (BI-8); on paths that
+       both time the flow reads 0.2 to 1.3 ps above sign-off.
+     - The ECO's sign-off at SS and FF; the path table before and after
+       (``make interleave_paths``).
+   * - BI-4
+     - operation
+     - medium
+     - Lookups per cycle count every measured cycle, so 3.9 would need a group in
+       97.5% of cycles, and nothing ran the case on 3.0's function.
+     - The figure is per group (``straight_line_lookups_per_group``), the case reports
+       groups per cycle, and a bench-only copy of 3.0's function prints the figure
+       before the change.
+     - ``make interleave_bench`` (4.00, goal at least 3.9) and ``make
+       interleave_before_bench`` (1.01).
+   * - BI-5
+     - budgets
+     - low
+     - CI ran its steps one after another and took 19 min 35 s beside a release run,
+       so new steps would pass 20 minutes.
+     - CI runs four chains of steps side by side at pinned thread counts (6, 3, 3 and
+       3), and its time is measured on a clean clone.
+     - CI time in runs/release.rst.
+   * - BI-6
+     - budgets
+     - medium
+     - Found in run interleave-e1: after the swap a full adder's sum output (FAx1) drove
+       the 110 um net from the PC pins to slot 1's decode, 21.9 fF, in 745 ps at SS;
+       nine ``want`` registers missed setup by up to 474 ps.
+     - A decode net that a sum output would drive over more than 20 um takes a spare
+       buffer (BUFx4, BUFx4f or BUFx2) beside the adder: 12 spares, the nearest first.
+     - Run interleave-e2 (least setup through the moved nets +30.6 ps by the flow) and
+       the ECO's sign-off ``slack``.
+   * - BI-7
+     - budgets
+     - medium
+     - Found in run interleave-t1: three decode nets driven by an INVx1 over 80 to 92 um
+       had 0.356 ns of slew at SS, where sign-off allows 0.32 ns.
+     - An INVx1 that would drive a decode net over more than 60 um takes a spare
+       buffer as well: 18 spares in all, 73 nets.
+     - Run interleave-e3 and the ECO's sign-off ``electrical``.
+   * - BI-8
+     - budgets
+     - low
+     - Found by reading 3.0's reports: the least hold, ``scan_en`` in shift at FF
+       (+3.2 ps at sign-off), is never timed by the flow, whose stages read only the
+       functional SDC, where ``scan_en`` is held at 0. The flow's 12.2 ps is another
+       path in func, which sign-off reads at +12.0 ps; the 15 ps ECO margin of run
+       compact-t4 could not reach ``scan_en``.
+     - Open for the next layout: time shift as a mode of its own in the flow's repair
+       and ECO stages, mend ``scan_en`` with one delay cell at its port, and read
+       parasitics before and after the SDC. 3.0 and 3.1 keep their settings.
+     - The reading in runs/eco_bank_interleave.rst (the flow with the shift SDC reads
+       +2.6 ps on the path; one BUFx2 at the port gave +23.6 ps there, an estimate on
+       an unrouted net).
 
 We did not add a load-store input carrying its own store-queue result into the
 confirm (DR-2). The unit's verify is table based by design, and the ordering

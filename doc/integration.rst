@@ -387,3 +387,50 @@ behaviour, as for every other message that meets a busy cycle, since a read cut 
 the collars carries no record. A dropped message costs one training and the load-store
 unit needs no change. Release 3.0's Interface states the drop; its bench shows it in
 ``+test=config`` (case ``bist_end_training``).
+
+Release 3.1: predictor banks interleaved by the low PC bits
+===========================================================
+
+Release 3.1 is release 3.0 with the predictor bank taken from the low bits of the PC
+fold, made in metal alone on 3.0's routed layout. The index of a load is
+
+::
+
+    fold[11:0]  = pc[13:2] ^ pc[25:14] ^ {6'b0, pc[31:26]}
+    index[11:0] = {fold[2:0], fold[8:3], fold[11:9]}
+
+so the bank ``index[11:9]`` is PC bits 4:2 folded with 16:14 and 28:26, the row
+``{fold[8:3], fold[11]}`` and the entry ``fold[10:9]`` (Interface, Hash, of 3.1's
+copy). Eight consecutive instructions ask for eight different banks unless they cross a
+16 KB boundary. The mapping is fixed in the metal, with no configuration bit; the record,
+training, the sweep, BIST, the registers and the packet formats are 3.0's.
+
+- Lookups: on straight-line code (groups of eight consecutive instructions with four
+  loads) 4.00 lanes of a group read their bank, against 1.01 with 3.0's mapping; 3.28
+  with random PCs (runs/eco_bank_interleave.rst).
+- Pins and Pin order: 3.0's, unchanged (sign-off ``frozen``: 0 changes to ports, pins,
+  pin order and outline; the Pin order written from 3.1's layout equals 3.0's line for
+  line), so doc/pin_order_compact.rst holds for 3.1. The clock, port budgets, modes and
+  SDCs are 3.0's.
+- Spares: 18 of the 1,008 are used (buffers of clusters 30, 31, 35, 36, 37, 40 and 41,
+  listed in the run record); 990 are left.
+- Masks: the change needs the twelve masks from V1 to M7, and none of the front-end
+  layers, V0, M1, V7, M8, V8 or M9.
+- Timing, power and IR drop of 3.1 (run interleave-s2): setup +29.1 ps at SS in func and
+  mbist, hold +10.5 ps at FF and +24.5 ps at SS, shift hold +3.7 ps at FF (``scan_en``);
+  port registers within 14.6 ps of the mean at SS, clock-pin slew 33.1 ps at TT; 46.50
+  mW at the workload and 1.33% of IR drop on the worst rail, both estimates. 3.0's
+  bumps and power file serve 3.1.
+- Views: ``make interleave`` writes the hand-off set into ``build/mrn_compact_eco1/views``
+  as ``make compact`` does for 3.0.
+
+Straight-line lookups of releases 1.0 to 3.0
+--------------------------------------------
+
+Releases 1.0, 1.1, 2.0, 2.1 and 3.0 take the fold itself as the index, so their bank is
+PC bits 13:11 folded with 25:23. The loads of a rename group of consecutive instructions
+lie in one 2 KB window and ask for one bank, so only the first load of such a group is
+predicted: 1.01 lanes a group read their bank on straight-line code, where 3.1 reads 4.00.
+Code whose loads a group apart spread over different 2 KB windows, as the workload run's
+PCs do, reaches four lookups a cycle on every release. This is a known limitation of
+those releases and needs no change in the neighbours.

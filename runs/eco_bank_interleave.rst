@@ -80,8 +80,11 @@ so that every load stays where it is. A fold net is the first net from the fold 
 toward the index register that carries its bit in true polarity and has every load of the
 bit below it. The edit finds each by query and checks it by its function, which it
 computes from the cells' Liberty functions for each single PC bit set: zero with every PC
-bit at 0 and one exactly for the bit's three (or two) PC bits. After the swap it checks
-that every swapped net carries the other bit of its pair.
+bit at 0 and one exactly for the bit's three (or two) PC bits. The check passes over the
+nine inverted sums on its way (``_08234_`` in slot 0 and so on, each named in the stage's
+log), and before the swap it must find that no fold net carries the other bit of its
+pair; after the swap every swapped net must carry it. The final DEF is the same with and
+without these notes.
 
 The full adder's sum and the INVx1 are weak drivers for a 100 um net (runs interleave-e1
 and interleave-t1 below). A decode net that an adder's sum would drive over more than 20

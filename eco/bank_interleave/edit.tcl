@@ -187,6 +187,7 @@ proc fold_net {slot bit} {
             }
             return $net
         }
+        flow_note "fold bit $bit of slot $slot: [$net getName] does not carry the bit in true polarity, passed over"
     }
     flow_error "no net from the fold to index bit $bit of slot $slot carries the bit in true polarity"
 }
@@ -340,6 +341,16 @@ foreach {pattern reach along} [list FA* [expr {20 * $micron}] 0 INVx1_* [expr {6
         set spare_buffers [lsearch -all -inline -not -exact $spare_buffers $spare]
     }
 }
+
+# The check that follows the edit must fail on the nets as they are, so that it is seen
+# to tell the two bits of a pair apart.
+foreach item $plan {
+    lassign $item slot high low high_net high_driver low_net low_driver
+    if {[carries $high_net $slot $low] || [carries $low_net $slot $high]} {
+        flow_error "slot $slot: [$high_net getName] or [$low_net getName] carries the other bit of its pair before the edit"
+    }
+}
+flow_note "before the edit no fold net carries the other bit of its pair, in [llength $plan] pairs"
 
 # EDITS
 set table [open $dir/plan.txt w]

@@ -1,3 +1,49 @@
+Release 3.1
+===========
+
+The release run of 3.1 was made on a clean clone of commit ``b7949db``, made beside the
+locked limits, with an empty build folder and an empty home folder: ``make signoff
+SIGNOFF_FLAGS_mrn_compact_eco1=--record`` (8 threads for the layouts). It took 193 minutes:
+the seven layouts one after another in 46 minutes, the seven sign-off runs two side by
+side at 7 cores each in 117 minutes (the last beside the ``--release`` run of 3.1), and
+the own checks of all seven layouts in 30 minutes. The seven
+verdicts::
+
+    SIGNOFF PASS mrn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_950mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_950mhz_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_950mhz_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_compact_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``lock`` was judged and passed in all seven; ``record`` passed for the first six and was
+written for 3.1, whose rows equal those of run interleave-s2 (runs/signoff.csv
+unchanged). Every ECO, erratum and bank-interleave patch applied unchanged. The final DEFs
+are byte for byte those of the working build: 1.0 ``c0e444c9...``, 1.1 ``8f325075...``, 2.0
+``a31240df...``, the spare base ``ec30e2e7...``, 2.1 ``402b8c5e...``, 3.0 ``e5141e96...``
+and 3.1 ``b0fcccbc...`` (run interleave-e4), and the committed power files came out
+unchanged. The own checks of all seven layouts (``make release_checks``) passed, every
+bad-input case failing as it must: on 3.1 the floorplan and ports against 3.0's settings,
+SLVT (0%), the Pin order with 1.1's order and 3.0's tables and chains line for line, the
+spare census with the 18 used spares (990 left), scan flush through 16 chains of 355,
+the four-state reset runs of the netlist and the RTL, the BIST paths, the route check on
+a short plan, and the path table and mask list equal to the committed ones
+(runs/eco_bank_interleave_paths.txt: 112 ends, none negative; masks V1 to M7).
+
+``signoff run signoff/mrn_compact_eco1.toml --release`` on the same build (25 minutes,
+beside the release run's own sign-off of 3.1) ended::
+
+    SIGNOFF PASS mrn_compact_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release bars found nothing open, and ``record`` passed (28 of 28) against the rows of
+run interleave-s2.
+
+The continuous-integration run of ``c575085`` (the seven levels' make rules and the CI in
+chains) on a clean clone, on an otherwise idle machine: 20 passed, 0 failed, in 8 min 48 s
+(528 s; the longest steps the early sign-offs of the compact level and of 1.0 at 3
+threads, 296 and 290 s).
+
 Release 3.0
 ===========
 

@@ -610,3 +610,13 @@ runs that decided something are beside this table.
      - 0
      - 65.12%
      - eco_bank_interleave.rst
+   * - release-3.1
+     - ``b7949db``, clean clone beside the lock
+     - whole sign-off of the seven levels, --release of 3.1
+     - +29.1 (3.1), +29.2 (3.0), +14.9 (2.1), +15.9 (2.0), +33.9 (1.1), +34.7 (1.0)
+     - 0
+     - +10.5, +3.7 (shift, 3.1)
+     - --
+     - 0
+     - --
+     - release.rst

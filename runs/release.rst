@@ -42,7 +42,8 @@ run interleave-s2.
 The continuous-integration run of ``c575085`` (the seven levels' make rules and the CI in
 chains) on a clean clone, on an otherwise idle machine: 20 passed, 0 failed, in 8 min 48 s
 (528 s; the longest steps the early sign-offs of the compact level and of 1.0 at 3
-threads, 296 and 290 s).
+threads, 296 and 290 s). CI on a clean clone of ``263daf9``, the release record, on the
+idle machine: 20 passed, 0 failed, in 7 min 10 s (430 s).
 
 Release 3.0
 ===========

@@ -99,6 +99,21 @@ max = 4
 figure = "bench_mbist_cycles"
 max = 12000
 
+# OUTLINE
+# Fixed at RTL freeze: 2:1, from the routed cells, taps, macros and spares of the first
+# full pass (13,301.7 um2) at 52% utilization of the core inside 1.0's 1.08 um margin,
+# on 1.0's 0.27 um grid, which gives a die of 114.75 x 229.50 um (26,335 um2).
+[[goal]]
+figure = "die_area_um2"
+min = 26300
+max = 26350
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.995
+max = 2.005
+
 # LOOKUPS PER GROUP
 # Sixteen banks: 16(1 - (15/16)^4) = 3.64 lanes a group read their bank with random PCs,
 # against 3.31 with eight.

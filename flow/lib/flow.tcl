@@ -107,6 +107,90 @@ proc channel_width {master} {
     return $width
 }
 
+# COLLAR CELLS
+# A standard cell whose output net reaches pins of one macro alone belongs to that macro's
+# collar. One that the placer left outside the macro's pin-side channel goes back into it,
+# level with the pins that it drives, and the legaliser then finds its site. Such a cell
+# left elsewhere drives its pin through a wire that runs round the macro, and the wire's
+# slew after routing exceeds what the placement's estimate showed.
+proc pin_channel {macro width} {
+    set box [$macro getBBox]
+    set width [dbu $width]
+    if {[$macro getOrient] eq "MY"} {
+        return [list [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]]
+    }
+    return [list [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]]
+}
+
+proc collar_cells {macro} {
+    set cells {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getBTerms] ne {}} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set cell [$driver getInst]
+        if {[[$cell getMaster] isBlock] || [$cell getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set own 1
+        foreach sink [$net getITerms] {
+            if {$sink ne $driver && [$sink getInst] ne $macro} {
+                set own 0
+                break
+            }
+        }
+        if {$own} {
+            set centre [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+            dict lappend cells [$cell getName] $centre
+        }
+    }
+    return $cells
+}
+
+proc move_collar_cells {channels} {
+    set block [ord::get_db_block]
+    set gap [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]
+    set moved 0
+    set kept 0
+    foreach macro [$block getInsts] {
+        set master [$macro getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        if {![dict exists $channels [$master getName]]} {
+            flow_error "collar_channels gives no channel for [$master getName]"
+        }
+        lassign [pin_channel $macro [dict get $channels [$master getName]]] x_low y_low x_high y_high
+        dict for {name centres} [collar_cells $macro] {
+            set cell [$block findInst $name]
+            set box [$cell getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} {
+                incr kept
+                continue
+            }
+            set pin_y [expr {round([tcl::mathop::+ {*}$centres] / double([llength $centres]))}]
+            set width [[$cell getMaster] getWidth]
+            if {[$macro getOrient] eq "MY"} {
+                set new_x [expr {$x_low + $gap}]
+            } else {
+                set new_x [expr {$x_high - $gap - $width}]
+            }
+            set new_y [expr {max($y_low, min($y_high - [$box dy], $pin_y - [$box dy] / 2))}]
+            $cell setLocation $new_x $new_y
+            incr moved
+        }
+    }
+    flow_note "collar cells: $moved moved into their macro's pin channel, $kept already there"
+    return $moved
+}
+
 proc cell_area_of {name} {
     set master [[ord::get_db] findMaster $name]
     return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -257,6 +341,29 @@ proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin
     unset_dont_use [get_lib_cells {*/BUF* */HB*}]
     set_dont_use $::dont_use
+}
+
+# Slew, load and fanout repaired after hold, where any pin breaks its limit less the margin
+# in hand, then hold again where the repair took it under its margin. The ECO stage
+# legalises on its own, with the unchanged cells locked.
+proc electrical_misses {} {
+    return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+proc late_repair_design {hold_margin legalise} {
+    set before [electrical_misses]
+    set hold_before [worst_slack -min]
+    repair_design -slew_margin $::late_repair_margin -cap_margin $::late_repair_margin
+    set hold_after [worst_slack -min]
+    set rehold [expr {$hold_after < $hold_margin}]
+    if {$rehold} {
+        repair_hold $hold_margin
+    }
+    if {$legalise} {
+        detailed_placement
+    }
+    set ::late_repair [list $before [electrical_misses] $hold_before $hold_after [worst_slack -min]]
+    flow_note "repair after hold: slew, load, fanout misses $before before, [lindex $::late_repair 1] after; hold [format %.1f $hold_before] ps, [format %.1f $hold_after] after the repair, [format %.1f [worst_slack -min]] at the end"
 }
 
 proc save_stage {stage {formats {odb}}} {

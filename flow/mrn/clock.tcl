@@ -26,6 +26,11 @@ foreach inst [$block getInsts] {
 flow_note "$gated_pins macro clock pins, each behind a clock gate"
 
 # CLOCK TREE
+# With an aim in the settings, the tree is built to that slew at every pin of the clock
+# network at the slow corner, not at the register pins alone.
+if {$clock_slew_aim ne ""} {
+    set_max_transition $clock_slew_aim -clock_path [all_clocks]
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
 # PROPAGATED CLOCKS

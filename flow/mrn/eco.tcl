@@ -48,6 +48,10 @@ if {[worst_slack -max] < $eco_setup_margin} {
 if {[worst_slack -min] < $eco_hold_margin} {
     repair_hold $eco_hold_margin
 }
+# Slew and load by the routed block's own extraction, after the hold cells are in.
+if {$repair_design_after_hold} {
+    late_repair_design $eco_hold_margin 0
+}
 
 # LEGALISATION
 # Only the new and resized cells may move: every other cell is locked for the legaliser
@@ -202,6 +206,11 @@ puts $summary "nets_added $nets_added"
 puts $summary "nets_rerouted $nets_rerouted"
 puts $summary "nets_rerouted_for_access $nets_access_rerouted"
 puts $summary "router_violations $violations"
+if {[info exists ::late_repair]} {
+    lassign $::late_repair before after
+    puts $summary "late_repair_misses_before [join $before /]"
+    puts $summary "late_repair_misses_after [join $after /]"
+}
 close $summary
 flow_note "summary of eco:\n[exec cat $dir/summary.txt]"
 save_stage eco {def verilog odb}

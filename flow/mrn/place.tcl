@@ -6,6 +6,11 @@ load_design place
 # load and driver and the port's wire is short.
 buffer_ports -inputs -outputs
 
+# COLLAR CELLS
+if {$collar_channels ne {}} {
+    move_collar_cells $collar_channels
+}
+
 # REPAIR
 # Slew, load and fanout, the tie cells' fanout included.
 estimate_parasitics -placement

@@ -18,6 +18,15 @@ foreach inst [$block getInsts] {
 }
 repair_hold $hold_margin
 detailed_placement
+
+# SLEW AND LOAD AFTER HOLD
+# Hold cells are weak and land where the legaliser finds room, at times far from the pin
+# whose hold they pad. Slew, load and fanout are repaired with them in place, and hold once
+# more where that repair took margin.
+if {$repair_design_after_hold} {
+    estimate_parasitics -placement
+    late_repair_design $hold_margin 1
+}
 check_placement
 check_supplies
 
@@ -147,5 +156,10 @@ puts $summary "macro_hold_buffers $macro_total"
 puts $summary "shared_trunk_hold_buffers $shared_buffers"
 puts $summary "input_port_hold_buffers $port_buffers"
 puts $summary "densest_channel_pct [format %.1f $densest]"
+if {[info exists ::late_repair]} {
+    lassign $::late_repair before after
+    puts $summary "late_repair_misses_before [join $before /]"
+    puts $summary "late_repair_misses_after [join $after /]"
+}
 close $summary
 save_stage repair {odb def}

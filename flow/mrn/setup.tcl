@@ -56,6 +56,9 @@ set tap_distance 25
 set macro_halo 0.54                  ;# ten sites, two rows, on the sides away from the pins
 set channel_fill 0.6                 ;# share of a pin-side channel that its cells may fill
 set hold_buffers_per_pin 5
+# Width of each macro master's pin-side channel, into which the place stage moves the
+# macro's collar cells that global placement left elsewhere; empty, they stay.
+set collar_channels {}
 set predictor_bank_count 8
 # A script that places the macros in place of the two predictor columns of 1.0; empty,
 # the floorplan places 1.0's columns.
@@ -106,10 +109,18 @@ set scan_skip_tie_cells {}
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 30
+# Slew in ps that the tree aims at over the whole clock network at the slow corner; empty,
+# the tree takes the libraries' limits and aims at the register pins alone.
+set clock_slew_aim ""
 
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 15
+# 1 repairs slew, load and fanout once more after hold repair, in the repair and ECO
+# stages, and hold again after that; 0 repairs them before hold alone.
+set repair_design_after_hold 0
+# Share of each slew and load limit in percent that the repair after hold keeps in hand
+set late_repair_margin 0
 # Cells that hold repair takes in place of the buffers allowed elsewhere; empty, it takes
 # those buffers.
 set hold_cells {}

@@ -202,4 +202,18 @@ banks16_area_census: $(BANKS16_DIR)/final/$(FLOW_DESIGN).odb
 	CENSUS_ODB=$(BANKS16_DIR)/final/$(FLOW_DESIGN).odb CENSUS_OUT=$(BANKS16_DIR)/census/area_$(BANKS16).txt $(BANKS16_ENV) \
 	    $(PNR) -log $(BANKS16_DIR)/census/area_$(BANKS16).log flow/$(COMPACT)/area_census.tcl > /dev/null
 	cat $(BANKS16_DIR)/census/area_$(BANKS16).txt
+
+# SLEW INTO THE MACROS
+# The worst slew at SS on every net into a macro input pin of a layout (BANKS16_SLEW_DB,
+# the final one by default) with a SPEF (BANKS16_SLEW_SPEF, the final stage's by default,
+# or sign-off's parasitics/SS.spef), and the driver's distance from its macro's pin channel.
+BANKS16_SLEW_DB   ?= $(BANKS16_DIR)/final/$(FLOW_DESIGN).odb
+BANKS16_SLEW_SPEF ?= $(BANKS16_DIR)/final/$(FLOW_DESIGN).spef
+BANKS16_SLEW_OUT  ?= $(BANKS16_DIR)/final/macro_input_slew.txt
+.PHONY: banks16_macro_slew
+banks16_macro_slew: $(BANKS16_SLEW_DB)
+	SLEW_DB=$(BANKS16_SLEW_DB) SLEW_SPEF=$(BANKS16_SLEW_SPEF) SLEW_OUT=$(BANKS16_SLEW_OUT) $(BANKS16_ENV) \
+	    $(PNR) -log $(basename $(BANKS16_SLEW_OUT)).log scripts/macro_input_slew.tcl > /dev/null
+	cat $(BANKS16_SLEW_OUT)
+
 include flow/mrn_banks16/checks.mk

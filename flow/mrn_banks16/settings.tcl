@@ -63,11 +63,38 @@ set spare_reach_um 8.0
 set spare_macro_margin_um 0.54
 set spare_pin_channels {fakeregfile_64x64 6.8 fakeregfile_32x46 2.0}
 
+# COLLAR CELLS
+# Three full passes failed slew at SS on a macro's input net, each time on a different pin:
+# a collar mux or a hold cell that global placement drew out of the macro's pin channel,
+# towards the training logic east of column D, drove a wire that ran round the macro
+# (design review SB-5). The channels were sized for each pin's collar mux and hold cells,
+# so those cells go back into them.
+set collar_channels {fakeregfile_64x64 6.80 fakeregfile_32x46 6.80}
+
+# CLOCK TREE
+# The tree built to the libraries' limits met 60 ps at the register pins but not inside:
+# at SS the port's wire to the root buffer read 74.5 ps and buffer and clock gate inputs
+# up to 67.8 ps on the full pass banks16-t4. The whole network aims at 45 ps at the slow
+# corner, which placed estimates read as 44.8 ps at worst, so that routing keeps it under 60.
+set clock_slew_aim 45
+
 # TIMING REPAIR
 # Release 3.0's hold margins and hold cells (its settings give the reasons).
 set hold_margin 12
 set eco_hold_margin 12
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# The flow repaired slew before the hold cells went in and never after, and the routed
+# wires of those cells read up to 0.414 ns at sign-off against 0.32. Slew and load are
+# repaired again once they are in, by the routed block's extraction in the ECO stage, with
+# a tenth of each limit in hand for the difference from sign-off's extraction.
+set repair_design_after_hold 1
+set late_repair_margin 10
+# The tree built to the slew aim clocks the macros' gated branches up to 47 ps ahead of the
+# registers that launch into them, and the routed block read +3.9 ps of setup where the
+# full pass before the aim read +29.3 (runs banks16-t5 and banks16-t4). The ECO stage
+# repairs setup on the routed block to 25 ps by its own extraction, which reads setup
+# about 10 ps below sign-off, so that sign-off keeps part one's margin of +23.8 ps.
+set eco_setup_margin 25
 
 # MODES IN THE FLOW
 # Repair, ECO and the final report time scan shift beside the functional mode, so that the

@@ -160,7 +160,7 @@
  
  Floorplan
  =========
-@@ -718,3 +721,74 @@
+@@ -718,3 +721,88 @@
  straps under it at the middle of each third of the pad that lies on the strap. The power
  is about 1.1's in 20% less area, so the drop rises toward, but stays within, 3% on each
  rail.
@@ -201,11 +201,25 @@
 +core height, which leaves strips of about 57 um to the north and south for the bus
 +stages, the configuration registers, the BIST controller and the frees.
 +
++The place stage moves a collar cell (one that drives pins of one macro alone) back
++beside its pins when global placement has left it outside the macro's channel, and
++the repair and ECO stages repair slew, load and fanout again once the hold cells
++are in. Without both, a collar mux or hold cell drawn towards the training logic
++drove its pin through a wire round the macro (Design review, SB-5).
++
 +The ports keep release 1.1's edges and order along each edge, their positions
 +scaled to the new edges, each load-data bus bit at one x on both edges and
 +``clk`` and ``rst_n`` at the middle of the west edge. 990 spare cells in 55
 +clusters of release 2.1's mix stand on a grid of about 22 x 20 um, off the scan
 +chains.
++
++A cluster stands neither on a macro nor in a pin channel, which holds the collars
++and hold cells, and the four columns with their channels leave no other room in a
++block 54 um wide and 112.3 um tall. The clusters stand around that block, so a cell
++half way up a channel between two columns lies up to about 33 um from the nearest
++cluster (32.6 um on the layout of run banks16-t6, a cell in column C's channel)
++where the plan's grid gives about 15 um. A later change in the predictor's channels
++takes wires of that length.
 +
 +We also tried two mirrored pairs, A and C mirrored to face B and D across shared
 +channels of 13.60 um. Both arrangements routed without a router marker, and the

@@ -217,3 +217,4 @@ banks16_macro_slew: $(BANKS16_SLEW_DB)
 	cat $(BANKS16_SLEW_OUT)
 
 include flow/mrn_banks16/checks.mk
+include flow/mrn_banks16/handoff.mk

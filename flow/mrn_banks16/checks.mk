@@ -2,13 +2,13 @@
 # The checks run on one layout stage of the level, the placed one in CI and the final one
 # for the release, with the level's settings, macro models and macro count. Each check of
 # the level's own is seen failing on a copy of the layout, its netlist or its settings with
-# one fault. The level's locked limits give no outline goal, so the floorplan check holds
-# the die to the settings' outline alone.
+# one fault. The floorplan check holds the die to the settings' outline and to the outline
+# goals of the level's locked limits.
 BANKS16_CHECK_STAGE   ?= final
 BANKS16_CHECKS_DIR    ?= build/checks_$(BANKS16)
 BANKS16_CHECK_DEF      = $(BANKS16_DIR)/$(BANKS16_CHECK_STAGE)/$(FLOW_DESIGN).def
 BANKS16_CHECK_NETLIST  = $(BANKS16_DIR)/$(BANKS16_CHECK_STAGE)/$(FLOW_DESIGN).v
-BANKS16_CHECK_ENV      = $(BANKS16_ENV) CHECK_SETTINGS=$(BANKS16_SETTINGS)
+BANKS16_CHECK_ENV      = $(BANKS16_ENV) CHECK_SETTINGS=$(BANKS16_SETTINGS) CHECK_LIMITS=signoff/$(BANKS16).limits.toml
 BANKS16_FAULTS         = $(BANKS16_CHECKS_DIR)/faults
 BANKS16_RTL            = $(sort $(wildcard $(BANKS16_SRC)/rtl/*.v))
 # 16 predictor banks, 4 record banks and 6 store table banks
@@ -24,7 +24,7 @@ BANKS16_CHECKS_MODELS  = CHECKS_MACROS="$(BANKS16_MACRO_MODELS)" CHECKS_MACRO_CO
 
 .PHONY: banks16_placed_checks banks16_checks banks16_layout_checks banks16_floorplan_check banks16_floorplan_check_bad \
         banks16_slvt banks16_pin_order banks16_pin_order_bad banks16_census banks16_census_bad banks16_simulations \
-        banks16_bist_paths_bad banks16_spare_faults
+        banks16_bist_paths_bad banks16_spare_faults banks16_clock_slew banks16_clock_slew_bad
 
 banks16_placed_checks: $(BANKS16_DIR)/place/$(FLOW_DESIGN).odb
 	$(MAKE) --no-print-directory banks16_layout_checks BANKS16_CHECK_STAGE=place BANKS16_CHECKS_DIR=build/checks_$(BANKS16)_placed
@@ -33,6 +33,7 @@ banks16_placed_checks: $(BANKS16_DIR)/place/$(FLOW_DESIGN).odb
 banks16_checks: $(BANKS16_DIR)/final/$(FLOW_DESIGN).odb
 	$(MAKE) --no-print-directory banks16_layout_checks BANKS16_CHECK_STAGE=final
 	$(MAKE) --no-print-directory banks16_bist_paths_bad banks16_spare_faults BANKS16_CHECK_STAGE=final
+	$(MAKE) --no-print-directory banks16_clock_slew banks16_clock_slew_bad BANKS16_CHECK_STAGE=final
 
 banks16_layout_checks: banks16_floorplan_check banks16_floorplan_check_bad banks16_slvt banks16_pin_order \
                        banks16_pin_order_bad banks16_census banks16_census_bad banks16_simulations
@@ -175,3 +176,37 @@ banks16_spare_faults:
 	    spare_checks_bad_used spare_checks_bad_bist CHECK_NETLIST=$(BANKS16_CHECK_NETLIST) CHECKS_DIR=$(BANKS16_CHECKS_DIR) \
 	    CHECKS_RTL="$(BANKS16_RTL)" CHECKS_PINS_DEF= CHECKS_PIN_ORDER=$(BANKS16_CHECKS_DIR)/pin_order.rst \
 	    CHECKS_FLOORPLAN_ENV="$(BANKS16_CHECK_ENV)" $(BANKS16_CHECKS_MODELS)
+
+# CLOCK SLEW
+# The late slew at every pin of the clock network of the final layout with its SPEF, in
+# each mode at each corner, one session a pair. The limit is sign-off's clock-slew limit
+# for ASAP7. Sign-off reads it at TT alone, and the tree must meet it at SS as well.
+BANKS16_CLOCK_SPEF     ?= $(BANKS16_DIR)/final/$(FLOW_DESIGN).spef
+BANKS16_CLOCK_LIMIT_PS ?= 60
+BANKS16_CLOCK_DIR       = $(BANKS16_CHECKS_DIR)/clock_slew
+BANKS16_CLOCK_MODES    := func shift mbist
+BANKS16_CLOCK_CORNERS  := SS TT FF
+# $(1) layout, $(2) mode, $(3) corner, $(4) report and log without their extension
+banks16_clock_run = CLOCK_SLEW_LAYOUT=$(1) CLOCK_SLEW_SPEF=$(BANKS16_CLOCK_SPEF) CLOCK_SLEW_MODE=$(2) CLOCK_SLEW_CORNER=$(3) \
+                    CLOCK_SLEW_LIMIT_PS=$(BANKS16_CLOCK_LIMIT_PS) CLOCK_SLEW_REPORT=$(4).txt $(BANKS16_ENV) \
+                    $(PNR) -log $(4).log scripts/check_clock_slew.tcl > /dev/null
+
+# Every pair runs, so that one over the limit does not hide the others.
+banks16_clock_slew:
+	@mkdir -p $(BANKS16_CLOCK_DIR)
+	status=0; \
+	for mode in $(BANKS16_CLOCK_MODES); do for corner in $(BANKS16_CLOCK_CORNERS); do \
+	    $(call banks16_clock_run,$(BANKS16_CHECK_DEF),$$mode,$$corner,$(BANKS16_CLOCK_DIR)/$${mode}_$$corner) || status=1; \
+	    grep -E '^(CHECK-|FLOW-ERROR|Error)' $(BANKS16_CLOCK_DIR)/$${mode}_$$corner.log || status=1; \
+	done; done; \
+	exit $$status
+
+# Seen to fail on a copy whose root clock buffer is a hold cell (HB1xp67) in place of its BUFx12, at TT in
+# the functional mode, where the layout as built passes.
+banks16_clock_slew_bad:
+	@mkdir -p $(BANKS16_FAULTS)
+	sed -E 's/^(    - clkbuf_0_clk )[^ ]+ /\1HB1xp67_ASAP7_75t_R /' $(BANKS16_CHECK_DEF) > $(BANKS16_FAULTS)/weak_clock_root.def
+	test "$$(diff $(BANKS16_CHECK_DEF) $(BANKS16_FAULTS)/weak_clock_root.def | grep -c '^>.* HB1xp67_ASAP7_75t_R ')" -eq 1
+	! $(call banks16_clock_run,$(BANKS16_FAULTS)/weak_clock_root.def,func,TT,$(BANKS16_FAULTS)/weak_clock_root)
+	grep 'CHECK-FAIL: TT func: [0-9.]* ps at clkbuf_0_clk/Y (buffer outputs), over the limit of $(BANKS16_CLOCK_LIMIT_PS) ps' \
+	    $(BANKS16_FAULTS)/weak_clock_root.log

@@ -35,12 +35,13 @@ function:
 # Rebuilds every level whose inputs changed, from synthesis to the GDS and the views, runs
 # the sign-off command on each, then the project's own checks on each final netlist and
 # layout: release 1.0, its ECO (1.1), the 950 MHz grade (2.0), the grade's spare base and
-# the metal-only ECO on it (2.1), the compact derivative (3.0) and the metal-only ECO on
-# it (3.1). The layouts are made one after another, since each ECO and the spare base
-# start from the layout before; the seven sign-off runs then go two side by side with the
-# cores split between them. Five side by side ran the machine's 47 GB out of memory in
-# the release run of 2.1, and two runs were killed; each takes up to 12 GB.
-RELEASES       := $(DESIGN) $(ECO) $(GRADE) $(SPARES) $(HYST) $(COMPACT) $(INTERLEAVE)
+# the metal-only ECO on it (2.1), the compact derivative (3.0), the metal-only ECO on it
+# (3.1) and the sixteen-bank derivative (4.0). The layouts are made one after another,
+# since each ECO and the spare base start from the layout before; the eight sign-off runs
+# then go two side by side with the cores split between them. Five side by side ran the
+# machine's 47 GB out of memory in the release run of 2.1, and two runs were killed; each
+# takes up to 12 GB.
+RELEASES       := $(DESIGN) $(ECO) $(GRADE) $(SPARES) $(HYST) $(COMPACT) $(INTERLEAVE) $(BANKS16)
 SIGNOFF_SIDE_BY_SIDE ?= 2
 SIGNOFF_SHARE  ?= 7
 
@@ -59,6 +60,7 @@ layouts:
 	$(MAKE) --no-print-directory hysteresis
 	$(MAKE) --no-print-directory compact
 	$(MAKE) --no-print-directory interleave
+	$(MAKE) --no-print-directory banks16
 
 signoff_runs: $(addprefix signoff_run_,$(RELEASES))
 
@@ -74,6 +76,7 @@ release_checks:
 	$(MAKE) --no-print-directory hysteresis_checks hysteresis_paths hysteresis_masks
 	$(MAKE) --no-print-directory compact_checks compact_pin_order_doc_check
 	$(MAKE) --no-print-directory interleave_checks interleave_paths interleave_masks
+	$(MAKE) --no-print-directory banks16_checks banks16_pin_order_doc_check banks16_pin_order_doc_check_bad
 
 # One level at a time: its layout, its sign-off run and its own checks.
 .PHONY: signoff_release_1_0 signoff_eco signoff_grade signoff_spares signoff_hysteresis signoff_compact signoff_interleave
@@ -112,13 +115,12 @@ signoff_interleave:
 	$(SIGNOFF) run $(INTERLEAVE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory interleave_checks interleave_paths interleave_masks
 
-# Release 4.0, not yet among the released levels: its layout, its sign-off run in every
-# mode and its own checks.
+# Release 4.0: its layout and views, its sign-off run in every mode and its own checks.
 .PHONY: signoff_banks16
 signoff_banks16:
 	$(MAKE) --no-print-directory banks16
 	$(SIGNOFF) run $(BANKS16_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory banks16_checks
+	$(MAKE) --no-print-directory banks16_checks banks16_pin_order_doc_check banks16_pin_order_doc_check_bad
 
 final_checks: $(FLOW_DIR)/final/$(FLOW_DESIGN).odb
 	$(MAKE) --no-print-directory own_checks CHECK_STAGE=final

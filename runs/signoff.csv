@@ -87,6 +87,32 @@ mrn_950mhz_spares,setup_slack_ns,0.014929
 mrn_950mhz_spares,synth_cells,47044
 mrn_950mhz_spares,timed_endpoints,46693
 mrn_950mhz_spares,wire_length_um,583346
+mrn_banks16,bench_mbist_clean_cycles,647
+mrn_banks16,bench_mbist_cycles,646
+mrn_banks16,bench_predict_latency_cycles,5
+mrn_banks16,bench_predictions_per_cycle,4
+mrn_banks16,bench_predictions_per_cycle_strict,4
+mrn_banks16,bench_random_lookups_per_group,3.64
+mrn_banks16,bench_remaps_per_cycle,3
+mrn_banks16,bench_remaps_per_cycle_strict,3
+mrn_banks16,bench_straight_line_groups_per_cycle,1
+mrn_banks16,bench_straight_line_lookups_per_group,4
+mrn_banks16,bench_verifies_per_cycle,3
+mrn_banks16,bench_verifies_per_cycle_strict,3
+mrn_banks16,bench_verify_latency_cycles,4
+mrn_banks16,cell_area_um2,8182.22
+mrn_banks16,core_area_um2,25596.2
+mrn_banks16,die_area_um2,26335.1
+mrn_banks16,die_aspect,2
+mrn_banks16,excepted_endpoints,0
+mrn_banks16,exceptions,3
+mrn_banks16,hold_slack_ns,0.013953
+mrn_banks16,period_ns,1.176
+mrn_banks16,power_mw,53.2455
+mrn_banks16,setup_slack_ns,0.029617
+mrn_banks16,synth_cells,50641
+mrn_banks16,timed_endpoints,55037
+mrn_banks16,wire_length_um,659128
 mrn_compact,bench_mbist_clean_cycles,1286
 mrn_compact,bench_mbist_cycles,1286
 mrn_compact,bench_predict_latency_cycles,5

@@ -22,8 +22,8 @@ faults that its runs found are the rows after them (CD-6 to CD-7). The bank inte
 release 3.1 starts from a fault found by reading release 3.0 (BI-0); its plan was worked
 through (BI-1 to BI-5), and the faults that its runs and readings found are the rows after
 them (BI-6 to BI-8). The sixteen-bank derivative of release 4.0 was worked through from the
-plan (SB-1 to SB-4), and the fault that its full passes found is the row after them
-(SB-5).
+plan (SB-1 to SB-4), and the faults that its full passes and own checks found are the
+rows after them (SB-5, SB-6).
 
 The last column names what covers each row. Testbench runs are ``+test=NAME``,
 and a directed case prints ``CASE name ok``. Results are in runs/, not here.
@@ -829,9 +829,35 @@ and a directed case prints ``CASE name ok``. Results are in runs/, not here.
        two collar muxes of bank 12 behind their macro (86 um, s3), at 0.335 to 0.414 ns
        of slew at SS (0.32 allowed). The flow repairs slew before the hold cells and
        never after.
-     - Open for closure: keep each bank's collar in its pin channel, a training band
-       wide enough for the write logic, and slew repaired after hold repair.
-     - Open list row ``mrn_banks16:electrical:slew/*/SS``; sign-off ``electrical``.
+     - The place stage moves each collar cell (one that drives pins of one macro
+       alone) that global placement left outside its macro's pin channel back beside
+       its pins (694 of 2,852), and the repair and ECO stages repair slew, load and
+       fanout again after hold repair with 10% of each limit in hand. The training
+       band keeps its width: with the collars held, the training logic drives the
+       collar inputs, which the repair buffers, and a wider band would come out of the
+       west band.
+     - Runs banks16-t4 and banks16-t6: the worst slew at SS over the 3,312 nets into
+       macro input pins went from 0.346 ns (banks16-t3, 2 over 0.32) to 0.205 ns (0
+       over 0.288), and sign-off ``electrical`` passes in every mode and corner
+       (worst 0.257 ns, run banks16-s5; ``make banks16_macro_slew``).
+   * - SB-6
+     - budgets
+     - medium
+     - Found by the clock-slew check on every pin of the clock network at each corner
+       and mode: the tree built to the libraries' limits meets 60 ps at the register
+       pins but not inside it at SS. Run banks16-t3 read 66.2 ps at a clock gate's
+       input (16 pins over), run banks16-t4 74.5 ps at the root buffer's input behind
+       the ``clk`` port's wire (17 pins over). Sign-off reads clock slew at TT only
+       (32.0 ps on banks16-t3).
+     - The clock stage aims the tree at 45 ps over the whole network at SS
+       (``set_max_transition -clock_path`` before the tree is built). The deeper tree
+       clocks the macros' gated branches up to 47 ps ahead of the registers that
+       launch into them, and setup fell to +3.9 ps by the flow (run banks16-t5), so
+       the ECO stage repairs setup to 25 ps on the routed block.
+     - ``make banks16_clock_slew`` on run banks16-t6: 44.5 ps at SS, 31.5 at TT, 25.8
+       at FF in every mode; setup +29.6 ps at SS in run banks16-s5. The released
+       levels' trees are not rebuilt: the same script reads 64.6 ps (1.0) and
+       69.1 ps (3.1) at SS inside their trees.
 
 We did not add a load-store input carrying its own store-queue result into the
 confirm (DR-2). The unit's verify is table based by design, and the ordering

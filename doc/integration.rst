@@ -434,3 +434,121 @@ predicted: 1.01 lanes a group read their bank on straight-line code, where 3.1 r
 Code whose loads a group apart spread over different 2 KB windows, as the workload run's
 PCs do, reaches four lookups a cycle on every release. This is a known limitation of
 those releases and needs no change in the neighbours.
+
+Release 4.0: sixteen predictor banks
+====================================
+
+Release 4.0 is release 3.1's function with the predictor's 4,096 entries in sixteen 64x64
+banks instead of eight 128x64, so that the loads of a rename group meet a taken bank less
+often. It is a new implementation from synthesis at 850 MHz, the level ``mrn_banks16``.
+The clock, the port budgets, the modes and the SDCs are release 1.0's
+(constraints/mrn_func.sdc, mrn_shift.sdc, mrn_mbist.sdc). The registers, packets and
+rules for the neighbours are 3.1's, but for the width of BIST_FAIL and the shorter sweep
+and test. Figures that depend on the layout are from the level's sign-off, run
+banks16-s5, on the layout of run banks16-t6 (run record Sixteen predictor banks, closure
+and release), which ends SIGNOFF PASS in every mode; those that rest on the macros'
+typical-only views are estimates.
+
+The index of a load is
+
+::
+
+    fold[11:0]  = pc[13:2] ^ pc[25:14] ^ {6'b0, pc[31:26]}
+    index[11:0] = {fold[3:0], fold[9:4], fold[11:10]}
+
+so the bank ``index[11:8]`` is PC bits 5:2 folded with 17:14 and 29:26, the row
+``index[7:2]`` is ``fold[9:4]`` and the entry ``index[1:0]`` is ``fold[11:10]``
+(Interface, Hash, of 4.0's copy). Eight consecutive instructions still ask for eight
+different banks unless they cross a 16 KB boundary.
+
+- Outline: 114.75 x 229.50 um (26,335 um2), 2:1, with the core 1.08 um inside the die on
+  every side. It was fixed at RTL freeze from the first full pass's routed area at 52%
+  (Specification of 4.0, RTL freeze). The die is 22% larger than 1.0's 21,499 um2 and 54%
+  larger than 3.1's 17,153 um2, so 64 copies take 0.31 mm2 more than 1.0's and 0.59 mm2
+  more than 3.1's.
+- Ports: 1.1's names, edges, layers, shapes and order along each edge. Positions along an
+  edge are 1.1's scaled by 1.1068 (114.75 / 103.68, and 229.50 / 207.36 on the east and
+  west edges) and snapped to the 0.048 um tracks, at least 0.096 um apart. Neighbouring
+  bits of a bus therefore stand 0.096 or 0.144 um apart, and the Pin order gives each bus
+  as runs of one pitch. Each load-data bit leaves the south edge at the x at which it
+  enters the north edge (the valid bits at x 56.652 um, data bits 0 to 287 from 56.748 to
+  87.228 um). ``clk`` stands at y 114.780 um, 0.030 um above the middle of the west edge,
+  and ``rst_n`` at 113.772 um. The Pin order of 4.0 (``doc/pin_order_banks16.rst``,
+  written from the final DEF by ``make banks16_pin_order_doc``) gives every position and
+  the scan chains. Its pin tables keep doc/pin_order.rst's order, so a neighbour's wiring
+  keeps its order and stretches with the edge. ``make banks16_pin_order_doc_check``
+  compares it with one written from the DEF of the build.
+- Rename, the load-store unit, retire, the L1 data cache and the vector register file keep
+  3.1's protocols and budgets at their ports. On random PCs 3.64 lanes of a group read
+  their bank (3.28 in 3.1), and 4.00 on straight-line code as in 3.1. Predictions,
+  verifies and latencies stay 4 and 3 a cycle and 5 and 4 cycles.
+- Configuration and MBIST: the controller tests 26 macros. BIST_FAIL keeps bits 17:0 of
+  release 1.0 and takes predictor banks 8 to 15 in bits 25:18, so the response word
+  carries its value in bits 25:0 and bits 30:26 read 0 (3.1: value in bits 17:0, bits
+  30:18 read 0). Software written for 1.0 reads the same bit for every macro that 1.0
+  has. Software that keeps only bits 17:0 of BIST_FAIL misses a fail in banks 8 to 15,
+  although ``BIST_STATUS`` bit 2 (any fail) still shows it. March C- runs over addresses 0
+  to 63, so the first response that can show done is valid 646 cycles after the start is
+  accepted (0.76 us), against 1,286 cycles in 3.1, and a program that waits a fixed 1,286
+  cycles still works. The sweep after reset writes 64 rows, so ``STATUS.ready`` reads 1
+  from the 65th cycle after reset (3.1: the 129th). The BIST programming note (Sixteen
+  predictor banks) gives the map and the cycles.
+- Macro power: the specification gives no figure for a 64x64. Its figures for the 128x64
+  (1.6 mW for 8,192 bits) and the 32x46 (0.7 mW for 1,472 bits), fitted linearly in bits,
+  give 1.05 mW for 4,096 bits, which is rounded up to 1.1 mW (Specification of 4.0,
+  Power). The IR analysis draws 1.1 mW per 64x64 and 0.7 mW per 32x46 beside the clock
+  power that the macros' views state, 24.6 mW for the 26 macros against 19.8 mW for the
+  18 of releases 1.0 to 3.1. The block's limit stays 3% per rail, and in a hierarchy the
+  drops add as for 1.1 (Power).
+- Bumps: each supply has a bump every 50 um with a 16 um pad on M9, on a grid centred on
+  the die, the VSS grid set off from the VDD grid by half a pitch in height. On this die
+  that is three columns of five a supply, VDD at x = 7.375, 57.375 and 107.375 um and
+  y = 2.25, 52.25, 102.25, 152.25 and 202.25 um, VSS at the same x and y = 27.25, 77.25,
+  127.25, 177.25 and 227.25 um. The pads of the lowest and highest rows reach past the
+  die edge and feed only the straps under them. The feed points stand in the sign-off
+  configuration (``signoff/mrn_banks16.power.toml``), written from the routed straps.
+- Scan: 16 chains of 402 to 403 flops (355 in 3.0 and 3.1), the bus stages included and
+  the spare flops on none. Chains 0 and 8 hold 402 flops and do not invert, and the other
+  14 invert (Pin order of 4.0, Scan chains). Each layout is stitched on its own
+  placement, so the inverting chains differ from release to release. The scan ports and
+  their order are 1.1's, and the rules for ``scan_en`` in shift are 1.1's (Scan).
+- Spares: 990 cells in 55 clusters of 2.1's mix (names ``spare_c<cluster>_``,
+  dont_touch, inputs tied, outputs open), designed in as in 3.0, and none used. The four
+  predictor columns and their channels hold no cluster, so the farthest standard cell
+  lies 32.6 um from a cluster (a cell in column C's channel, census of run banks16-t6)
+  and a later change in the predictor's channels needs longer wires than in 2.1 or 3.0
+  (Specification of 4.0, Floorplan of release 4.0).
+- Erratum SP-13: release 4.0's Interface states the drop, as 3.0's does.
+- Views: ``make banks16`` writes the hand-off set into ``build/mrn_banks16/views`` as
+  ``make compact`` does for 3.0, with the 64x64's views in place of the 128x64's.
+
+=====================================  ==========================  ==========================
+figure                                 3.1 (interleave-s2)         4.0 (banks16-s5)
+=====================================  ==========================  ==========================
+setup, SS, func and mbist              +29.1 ps                    +29.6 ps
+hold, FF and SS, func and mbist        +10.5 ps, +24.5 ps          +14.0 ps, +37.8 ps
+least hold in shift, FF                +3.7 ps (``scan_en``)       +14.0 ps (a scan path)
+``scan_en`` hold in shift, FF          +3.7 ps                     +36.7 ps
+port registers from the mean, SS       14.6 ps                     13.7 ps
+clock-pin slew, TT                     33.1 ps                     24.7 ps
+clock network slew, SS                 not read                    44.5 ps
+slew, SS                               met                         met, 0.257 ns
+power at the workload, TT              46.50 mW                    53.25 mW, 45.19 in macros
+static IR drop, VDD and VSS            1.25%, 1.33%                1.41%, 1.43% (10.0 mV)
+=====================================  ==========================  ==========================
+
+The ``scan_en`` hold of 4.0 was read by the layout tool on run banks16-s5's FF
+parasitics, and the clock network slew at SS by the level's own check on the final
+layout. Power and IR drop are estimates, and so is every figure through a macro. In run
+banks16-s5 the mean insertion from the ``clk`` pin to the registers is 369.8 ps at SS,
+257.9 ps at TT and 194.8 ps at FF, about 55 ps more than in the first full passes
+because the tree is built to 45 ps of slew over the whole network at SS, and the chip's
+tree takes the pin as a sink with that insertion as its pin delay, as for 1.1 (Clock).
+The path from ``rst_n`` to ``cfg_req_ready``, the one feedthrough from the west edge to
+the north edge, keeps +94.0 ps of setup at SS on the wider die.
+
+Power at the workload rises by 6.75 mW over 3.1, 6.02 mW of it in the macros: the
+specification's 1.1 mW for each of sixteen 64x64 banks against 1.6 mW for each of eight
+128x64 (4.80 mW), and the leakage that the views give eight more macros (1.03 mW). The
+clock tree, registers and logic add 0.74 mW together (run record Sixteen predictor
+banks, closure and release).

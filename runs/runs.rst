@@ -720,3 +720,64 @@ runs that decided something are beside this table.
      - --
      - eight final DEFs byte for byte
      - banks16.rst
+   * - banks16-t4
+     - ``b496655`` less the clock aim and ECO setup
+     - collars held in their pin channels, slew repaired after hold, floorplan to the
+       final stage
+     - +26.0 (placed), +29.3 (flow, final); +39.0 (sign-off ``--only slack,electrical``)
+     - 0
+     - +15.5 (flow and sign-off)
+     - 0
+     - 0 router; slew met (0.259 ns); clock network 74.5 ps at SS (own check)
+     - 51.43%
+     - banks16_closure.rst
+   * - banks16-s4
+     - as banks16-t4
+     - whole sign-off of banks16-t4, stopped at coverage once the clock check failed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - banks16_closure.rst
+   * - banks16-t5
+     - ``b496655`` less the ECO setup
+     - clock tree aimed at 45 ps over the network at SS
+     - +3.6 (repair), +3.9 (flow, final)
+     - 0
+     - +15.5 (flow)
+     - 0
+     - 0 router; clock network 44.5 ps at SS
+     - 51.35%
+     - banks16_closure.rst
+   * - banks16-v2
+     - as banks16-t5
+     - trial: clock aim 50 ps (3 threads)
+     - +2.5 (flow, final)
+     - 0
+     - +13.6 (flow)
+     - 0
+     - 0 router
+     - --
+     - banks16_closure.rst
+   * - banks16-t6
+     - ``b496655``
+     - ECO repairs setup to 25 ps; the closure layout (v1 at 4 threads gave the same)
+     - +3.2 (droute), +24.3 (flow, final)
+     - 0
+     - +13.7 (flow)
+     - 0
+     - 0 router; clock network 44.5 ps at SS
+     - 51.35%
+     - banks16_closure.rst
+   * - banks16-s5
+     - ``b496655``
+     - whole sign-off of banks16-t6, every mode, ``--record``: SIGNOFF PASS, 28 passed
+     - +29.6
+     - 0
+     - +14.0, +37.8 (SS), +36.7 (``scan_en``)
+     - --
+     - 0; slew met (0.257 ns)
+     - 51.35%
+     - banks16_closure.rst

@@ -194,6 +194,13 @@ banks16_pictures: $(BANKS16_DIR)/$(BANKS16_PICTURE_STAGE)/$(FLOW_DESIGN).odb flo
 	    LAYOUT_MACROS="$(BANKS16_MACROS)" QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_splash -exit flow/$(COMPACT)/picture.tcl > $(BANKS16_DIR)/picture/log_$(BANKS16_PICTURE_STAGE).txt 2>&1
 
+# The picture of the final layout in the README and the run records
+runs/$(BANKS16).png: $(BANKS16_DIR)/picture/final.png
+	convert $< -resize 300x -colors 64 PNG8:$@
+
+$(BANKS16_DIR)/picture/final.png:
+	$(MAKE) --no-print-directory banks16_pictures BANKS16_PICTURE_STAGE=final
+
 # AREA BY KIND
 # The routed layout's cells and area by kind, from which the outline at RTL freeze comes.
 .PHONY: banks16_area_census

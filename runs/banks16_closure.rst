@@ -192,3 +192,23 @@ slew above. The clock-slew check was seen failing on a copy with a hold cell at 
 of the tree (168.4 ps at TT). ``make banks16`` writes the GDS, LEF, Liberty and SPEF at
 SS, TT and FF and the SDCs of the three modes (views in 2 min 35 s); the Pin order of 4.0
 (doc/pin_order_banks16.rst) is written from the final DEF and compared with each build.
+
+Release
+-------
+
+``make signoff`` on a clean clone of commit ``9615c62`` (runs/release.rst) rebuilt all
+eight levels in 186 minutes and ended SIGNOFF PASS at each, ``mrn_banks16`` with 29
+passed, ``record`` judged against the row of banks16-s5; the final DEF of 4.0 came out
+``e9fcf74d...`` and the seven released ones byte for byte. ``--release`` on the same
+build passed. CI on a clean clone of the same commit passed 26 steps in 472 s.
+
+Not run or open
+---------------
+
+- DRC runs on 56 of the die's 276 windows, and the macros are black boxes in DRC and LVS.
+- The clock networks of 1.0 to 3.1 read 64.6 to 69.1 ps at SS by the same script; their
+  layouts are frozen and were not rebuilt.
+- The training band was not widened and the mirrored arrangement was not tried again at
+  the fixed outline.
+- The macro-slew report and the ``scan_en`` figure are the layout tool's readings on
+  sign-off's parasitics, not sign-off's own items.

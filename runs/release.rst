@@ -1,3 +1,49 @@
+Release 4.0
+===========
+
+The release run of 4.0 was made on a clean clone of commit ``9615c62``, made beside the
+locked limits, with an empty build folder and an empty home folder: ``make signoff`` (8
+threads for the layouts). It took 186 minutes (185 min 48 s): the eight layouts one after
+another, with release 4.0's views, in 38 minutes, the eight sign-off runs two side by side
+at 7 cores each in 104 minutes, and the own checks of all eight layouts in 43 minutes.
+The eight verdicts::
+
+    SIGNOFF PASS mrn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_950mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_950mhz_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_950mhz_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_compact_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrn_banks16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``lock`` was judged and passed in all eight, and ``record`` passed in all eight against
+the committed rows of runs/signoff.csv (4.0's from run banks16-s5). The final DEFs are
+byte for byte those of the working build: 1.0 ``c0e444c9...``, 1.1 ``8f325075...``, 2.0
+``a31240df...``, the spare base ``ec30e2e7...``, 2.1 ``402b8c5e...``, 3.0
+``e5141e96...``, 3.1 ``b0fcccbc...`` and 4.0 ``e9fcf74d...`` (run banks16-t6), and the
+committed power files came out unchanged. Every figure of 4.0's report equals run
+banks16-s5's but the simulator's time. The flow changes of the closure (collar cells,
+repair after hold, the clock aim, the ECO's setup margin) sit behind settings that are
+empty for the released levels, which the seven unchanged DEFs confirm.
+
+``signoff run signoff/mrn_banks16.toml --release`` on the same build, started beside the
+last sign-off run and running on beside the own checks, took 29 min 37 s and ended::
+
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS mrn_banks16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks of all eight layouts (``make release_checks``) passed, every bad-input
+case failing as it must: on 4.0 the floorplan against its settings and the locked
+outline goals, SLVT (0%), the Pin order against 1.1's, the spare census (990 left,
+farthest cell 32.6 um), scan flush through 16 chains of 402 to 403, the four-state reset
+runs of the netlist and the RTL, the BIST paths over 26 macros, 2.1's spare faults, the
+clock network's slew in each mode at SS, TT and FF (44.5, 31.5 and 25.8 ps) and the Pin
+order of 4.0 against doc/pin_order_banks16.rst.
+
+CI on a clean clone of ``9615c62`` on an idle machine passed its 26 steps in 7 min 52 s
+(472 s).
+
 Release 3.1
 ===========
 

@@ -781,3 +781,24 @@ runs that decided something are beside this table.
      - 0; slew met (0.257 ns)
      - 51.35%
      - banks16_closure.rst
+   * - ci-4.0
+     - ``9615c62``, clean clone
+     - ``.ci/run`` on an idle machine: 26 passed, 0 failed, 472 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - release.rst
+   * - release-4.0
+     - ``9615c62``, clean clone
+     - ``make signoff``: eight levels SIGNOFF PASS, own checks pass, 186 min; 4.0
+       ``--release`` PASS
+     - +29.6 (4.0)
+     - 0
+     - +14.0 (4.0)
+     - --
+     - 0; eight final DEFs byte for byte
+     - 51.35% (4.0)
+     - release.rst

@@ -134,7 +134,7 @@ slew, SS                               2 pins over, 0.347 ns    0 over, 0.257 ns
 clock slew at TT (sign-off)            32.0 ps                  24.7 ps
 port registers from the mean, SS       8.9 ps                   13.7 ps
 clock latency, SS                      313.7 ps                 369.8 ps
-static IR drop, VDD / VSS              1.4153 / 1.4309%        1.4143 / 1.4297%
+static IR drop, VDD / VSS              1.4153 / 1.4309%         1.4143 / 1.4297%
 power at the workload, TT              53.13 mW                 53.25 mW
 wire                                   656,767 um               659,128 um
 placed cells, utilization              61,445, 51.15%           62,375, 51.35%

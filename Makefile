@@ -18,6 +18,7 @@ include eco/hysteresis.mk
 include flow/mrn_compact/compact.mk
 include eco/interleave.mk
 include flow/mrn_banks16/banks16.mk
+include eco/record_write/faults.mk
 include scripts/checks.mk
 include scripts/spare_checks.mk
 

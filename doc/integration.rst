@@ -83,12 +83,13 @@ Reset
 must be held for at least 4 cycles. The unit needs 2, and the other 2 are margin.
 
 - Every valid and state flop is cleared at the end of the first reset cycle, and every
-  output but ``ldb_out_data`` shows its reset value from the second. In the first reset
-  cycle the outputs still show what the cycle before computed.
+  output but ``ldb_out_data`` and ``cfg_rsp_data``, which keep their data, shows its
+  reset value from the second. In the first reset cycle the outputs still show what the
+  cycle before computed.
 - A transfer presented in any reset cycle is dropped, ``cfg_req_ready`` is 0 throughout
   and a free presented in reset is answered keep 0.
-- After reset CTRL is 3'b011, every ring, tracker and table valid bit is 0 and the macros
-  keep their contents. The sweep then writes zeros to all 128 predictor rows, and loads
+- After reset CTRL is 3'b011 and every ring, tracker and table valid bit is 0. Reset
+  clears no macro. The sweep then writes zeros to all 128 predictor rows, and loads
   stay unpredicted until ``STATUS.ready`` reads 1, from the 129th cycle after reset.
   ``cfg_req_ready`` is 1 in the first cycle after reset.
 
@@ -388,6 +389,21 @@ the collars carries no record. A dropped message costs one training and the load
 unit needs no change. Release 3.0's Interface states the drop; its bench shows it in
 ``+test=config`` (case ``bist_end_training``).
 
+Erratum on the record write
+---------------------------
+
+Releases 1.0, 1.1, 2.0, 2.1 and 3.0 write the record of two groups that are never
+presented: the group in P3 that the registered copy of a flush discards (the group in P2
+in the flush cycle), and a group whose P3 is the first reset cycle. Their Interface
+(Flush, Record and Reset) says that neither writes a record. Such a group has spent its
+record ids, so each of its loads overwrites the record row of the load 128 record ids
+older, and that load's training message is then dropped because the record holds another
+generation. The older load loses one training. No prediction, confirm or register goes
+wrong, and the neighbours and software need no change. The reset case is seen only after
+a reset of the unit alone, when messages still come for loads predicted before it.
+Releases 3.1 and 4.0 write no record in either case (Interface of their copies, Record and
+Reset).
+
 Release 3.1: predictor banks interleaved by the low PC bits
 ===========================================================
 
@@ -402,8 +418,9 @@ fold, made in metal alone on 3.0's routed layout. The index of a load is
 so the bank ``index[11:9]`` is PC bits 4:2 folded with 16:14 and 28:26, the row
 ``{fold[8:3], fold[11]}`` and the entry ``fold[10:9]`` (Interface, Hash, of 3.1's
 copy). Eight consecutive instructions ask for eight different banks unless they cross a
-16 KB boundary. The mapping is fixed in the metal, with no configuration bit; the record,
-training, the sweep, BIST, the registers and the packet formats are 3.0's.
+16 KB boundary. The mapping is fixed in the metal, with no configuration bit. The record
+write is mended (Erratum on the record write), and training, the sweep, BIST, the
+registers and the packet formats are 3.0's.
 
 - Lookups: on straight-line code (groups of eight consecutive instructions with four
   loads) 4.00 lanes of a group read their bank, against 1.01 with 3.0's mapping; 3.28

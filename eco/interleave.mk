@@ -6,7 +6,7 @@ INTERLEAVE         := mrn_compact_eco1
 INTERLEAVE_DIR     := build/$(INTERLEAVE)
 INTERLEAVE_SRC     := $(INTERLEAVE_DIR)/src
 INTERLEAVE_CASES   := eco/bank_interleave/01-bench-cases.patch
-INTERLEAVE_PATCHES := $(COMPACT_PATCHES) $(sort $(wildcard eco/bank_interleave/*.patch))
+INTERLEAVE_PATCHES := $(COMPACT_PATCHES) $(sort $(wildcard eco/bank_interleave/*.patch)) $(sort $(wildcard eco/record_write/*.patch))
 INTERLEAVE_CONFIG  := signoff/$(INTERLEAVE).toml
 
 # PATCHED COPY

@@ -205,7 +205,7 @@ hold, func and mbist                  FF +11.2 ps (``u_write_0.write_data[1]`` t
                                       ``u_pipe_2.compare_addr[42]/SI``), SS +36.6 ps
 shift, SS setup and FF hold           +4,271 ps; +11.2 ps (the same scan path)
 ``scan_en`` hold in shift, FF         +40.1 ps (layout tool on sign-off's FF parasitics)
-port registers' clock skew            11.1 ps SS, 8.7 TT, 7.7 FF (at most 58.8)
+port registers' clock skew            11.1 ps SS, 8.7 TT, 7.7 FF (at most 30)
 clock-pin slew, TT                    31.5 ps (at most 60)
 slew at SS                            3 pins over 0.32 ns (hold cells, below)
 static IR drop                        1.41% VDD, 1.43% VSS (at most 3%)

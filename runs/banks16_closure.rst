@@ -141,7 +141,7 @@ placed cells, utilization              61,445, 51.15%           62,375, 51.35%
 =====================================  =======================  =======================
 
 Every margin of part one holds. The port registers' spread from the mean grew from 8.9
-to 13.7 ps with the deeper tree (limit 58.8 ps). ``scan_en`` was read by the layout tool
+to 13.7 ps with the deeper tree (limit 30 ps). ``scan_en`` was read by the layout tool
 on sign-off's FF parasitics (``report_checks -from scan_en -path_delay min`` with the
 shift SDC). Timing through the macros, power and IR drop are estimates.
 

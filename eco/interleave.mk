@@ -73,10 +73,13 @@ interleave_synth: $(INTERLEAVE_DIR)/design.json
 	    SYNTH_SOURCES="$$(ls $(INTERLEAVE_SRC)/rtl/*.v | LC_ALL=C sort | tr '\n' ' ')"
 
 # ECO STAGES
-# The edit starts from release 3.0's final database. Its stages run 3.0's settings with
-# those of eco/bank_interleave/settings.tcl over them.
+# The edit starts from release 3.0's final database, and the record stage gates the record
+# write enables on the edited one. The stages run 3.0's settings with those of
+# eco/bank_interleave/settings.tcl over them. The record stage writes the nets and spares
+# of both edits, which the route stage and the checks below read.
 INTERLEAVE_BASE     := $(COMPACT_DIR)/final/$(FLOW_DESIGN).odb
 INTERLEAVE_SETTINGS := eco/bank_interleave/settings.tcl
+INTERLEAVE_PLAN     := $(INTERLEAVE_DIR)/record
 INTERLEAVE_ENV      := FLOW_DIR=$(INTERLEAVE_DIR) FLOW_NETLIST=$(INTERLEAVE_DIR)/synth/$(FLOW_DESIGN).v FLOW_SDC=$(COMPACT_SDC) \
                        FLOW_GRADE_SETTINGS=$(INTERLEAVE_SETTINGS) INTERLEAVE_BASE=$(INTERLEAVE_BASE) \
                        INTERLEAVE_BASE_DEF=$(COMPACT_DIR)/final/$(FLOW_DESIGN).def
@@ -100,7 +103,8 @@ interleave_$(1): $(INTERLEAVE_DIR)/$(1)/$(FLOW_DESIGN).odb
 endef
 
 $(eval $(call interleave_stage,edit,eco/bank_interleave/edit.tcl,$(INTERLEAVE_BASE)))
-$(eval $(call interleave_stage,route,eco/bank_interleave/route.tcl,$(INTERLEAVE_DIR)/edit/$(FLOW_DESIGN).odb))
+$(eval $(call interleave_stage,record,eco/record_write/edit.tcl,$(INTERLEAVE_DIR)/edit/$(FLOW_DESIGN).odb))
+$(eval $(call interleave_stage,route,eco/bank_interleave/route.tcl,$(INTERLEAVE_DIR)/record/$(FLOW_DESIGN).odb))
 $(eval $(call interleave_stage,final,flow/mrn/final.tcl,$(INTERLEAVE_DIR)/route/$(FLOW_DESIGN).odb))
 
 $(INTERLEAVE_DIR)/final/$(FLOW_DESIGN).gds: $(INTERLEAVE_DIR)/final/$(FLOW_DESIGN).odb flow/lib/gds.py
@@ -127,7 +131,7 @@ INTERLEAVE_PATHS := $(INTERLEAVE_DIR)/paths
 interleave_paths:
 	@mkdir -p $(INTERLEAVE_PATHS)
 	for mode in func shift mbist; do \
-	    PATHS_MODE=$$mode PATHS_ENDPOINTS=$(INTERLEAVE_PATHS)/ends_$$mode.txt PATHS_NETS=$(INTERLEAVE_DIR)/edit/nets_routed.txt \
+	    PATHS_MODE=$$mode PATHS_ENDPOINTS=$(INTERLEAVE_PATHS)/ends_$$mode.txt PATHS_NETS=$(INTERLEAVE_PLAN)/nets_routed.txt \
 	        PATHS_ODB=$(INTERLEAVE_DIR)/final/$(FLOW_DESIGN).odb PATHS_SPEF=build/signoff/$(INTERLEAVE)/parasitics \
 	        PATHS_OUT=$(INTERLEAVE_PATHS)/after_$$mode.txt \
 	        $(INTERLEAVE_ENV) $(PNR) -log $(INTERLEAVE_PATHS)/after_$$mode.log eco/bank_interleave/paths.tcl > /dev/null || exit 1; \
@@ -149,7 +153,7 @@ interleave_picture: runs/$(INTERLEAVE).png
 runs/$(INTERLEAVE).png: $(INTERLEAVE_DIR)/final/$(FLOW_DESIGN).odb eco/bank_interleave/picture.tcl
 	@mkdir -p $(INTERLEAVE_DIR)/picture
 	PICTURE_DEF=$(INTERLEAVE_DIR)/final/$(FLOW_DESIGN).def PICTURE_OUT=$(INTERLEAVE_DIR)/picture/$(INTERLEAVE).png \
-	    PICTURE_NETS=$(INTERLEAVE_DIR)/edit/nets_routed.txt PICTURE_USED=$(INTERLEAVE_DIR)/edit/spares_used.txt \
+	    PICTURE_NETS=$(INTERLEAVE_PLAN)/nets_routed.txt PICTURE_USED=$(INTERLEAVE_PLAN)/spares_used.txt \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit eco/bank_interleave/picture.tcl > $(INTERLEAVE_DIR)/picture/log.txt 2>&1
 	grep '^picture: ' $(INTERLEAVE_DIR)/picture/log.txt
 	convert $(INTERLEAVE_DIR)/picture/$(INTERLEAVE).png -resize 400x -colors 64 PNG8:$@
@@ -170,7 +174,7 @@ $(INTERLEAVE_DIR)/final/masks.txt: $(COMPACT_DIR)/final/$(FLOW_DESIGN).gds $(INT
 .PHONY: interleave_routes_check_bad
 interleave_routes_check_bad: $(INTERLEAVE_DIR)/route/$(FLOW_DESIGN).odb
 	@mkdir -p $(INTERLEAVE_DIR)/faults
-	tail -n +2 $(INTERLEAVE_DIR)/edit/nets_routed.txt > $(INTERLEAVE_DIR)/faults/plan_short.txt
+	tail -n +2 $(INTERLEAVE_PLAN)/nets_routed.txt > $(INTERLEAVE_DIR)/faults/plan_short.txt
 	! python3 scripts/routes_changed.py $(COMPACT_DIR)/final/$(FLOW_DESIGN).def $(INTERLEAVE_DIR)/route/$(FLOW_DESIGN).def \
 	    $(INTERLEAVE_DIR)/faults/plan_short.txt > $(INTERLEAVE_DIR)/faults/routes_changed.txt
 	grep 'NOT IN THE PLAN' $(INTERLEAVE_DIR)/faults/routes_changed.txt
@@ -184,7 +188,7 @@ interleave_routes_check_bad: $(INTERLEAVE_DIR)/route/$(FLOW_DESIGN).odb
 INTERLEAVE_CHECKS    := build/checks_$(INTERLEAVE)
 INTERLEAVE_CHECK_DEF := $(INTERLEAVE_DIR)/final/$(FLOW_DESIGN).def
 INTERLEAVE_CHECK_ENV := $(INTERLEAVE_ENV) CHECK_SETTINGS=$(COMPACT_SETTINGS) CHECK_LIMITS=signoff/$(COMPACT).limits.toml
-INTERLEAVE_USED      := $(INTERLEAVE_DIR)/edit/spares_used.txt
+INTERLEAVE_USED      := $(INTERLEAVE_PLAN)/spares_used.txt
 INTERLEAVE_RTL        = $(sort $(wildcard $(INTERLEAVE_SRC)/rtl/*.v))
 interleave_census_run = tclsh scripts/spare_census.tcl -settings $(COMPACT_SETTINGS) -plan_reach $(COMPACT_SPARE_REACH_UM) \
                         -used $(INTERLEAVE_USED) $(1) $(2) $(SPARE_CENSUS_LEFS)

@@ -7,20 +7,25 @@ def = "build/mrn_compact_eco1/final/mrn.def"
 gds = "build/mrn_compact_eco1/final/mrn.gds"
 
 # RELEASE 3.0 AS THE START
-# The ECO swaps the drivers of the fold nets in metal alone. The power grid on M8 and M9
-# and the vias to them carry no signal and stay as they are.
+# The ECO swaps the drivers of the fold nets and gates the record write enables on spares,
+# in metal alone. The power grid on M8 and M9 and the vias to them carry no signal and
+# stay as they are.
 [frozen]
 start = "build/mrn_compact/final/mrn.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
-reason = "release 3.1 is release 3.0 with the predictor bank taken from the fold's low bits, made in metal alone"
+reason = "release 3.1 is release 3.0 with the predictor bank taken from the fold's low bits and no record write under a flush or in reset, made in metal alone"
 
 # ECO TARGETS
 # A metal-only change: no cell is added, removed, moved or resized. The gate-level plan
-# (runs/eco_bank_interleave.rst) swaps the drivers of six fold nets in each of the eight
-# slots (48 nets) and puts 18 spare buffers on the weakest new drivers of the bank decode
-# (18 new nets, and 7 cluster tie nets that lose a pin), 73 nets in all; every other net
-# is held while those are routed.
+# of the bank interleave swaps the drivers of six fold nets in each of the eight slots
+# (48 nets) and puts 18 spare buffers on the weakest new drivers of the bank decode (18
+# new nets, and 7 cluster tie nets that lose a pin), 73 nets. The record write plan puts
+# a spare AO22 on each of the four record banks' functional write enables and one spare
+# OA22 on the shared term of the flush's complement and rst_n: 4 enables that leave their
+# collar mux, 5 new nets, one flush net and one rst_n net that reach the OA22, and the 2
+# cluster tie nets that its spares leave, 13 nets. No net is in both plans, so 86 in all;
+# every other net is held while those are routed.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -39,7 +44,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 73
+max = 86
 
 # Lanes per group of straight-line code that read their bank (Interface, Hash)
 [[goal]]

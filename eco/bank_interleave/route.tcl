@@ -6,10 +6,12 @@ file mkdir $dir
 set block [ord::get_db_block]
 
 # NETS TO ROUTE
-# The swapped nets lose their wires and every other net is held, so that global routing
-# gives guides to those alone and the detailed router moves nothing else. The new driver
-# pins were the old nets' pins, so no held net stands over them.
-set channel [open [stage_dir edit]/nets_routed.txt]
+# The planned nets lose their wires and every other net is held, so that global routing
+# gives guides to those alone and the detailed router moves nothing else. The stage before
+# this one writes the plan of every edit so far. The new driver pins were the old nets'
+# pins or open spare outputs, so no held net stands over them.
+set plan [stage_dir [lindex $stages [expr {[lsearch $stages route] - 1}]]]/nets_routed.txt
+set channel [open $plan]
 set names [split [string trim [read $channel]] \n]
 close $channel
 if {$names eq {}} {
@@ -64,7 +66,7 @@ if {![regexp {Number of violations = (\d+)} $check -> violations]} {
 # The routed DEF against release 3.0's: a net outside the plan whose wires differ stops
 # the stage.
 write_def $dir/$design.def
-if {[catch {exec python3 scripts/routes_changed.py $::env(INTERLEAVE_BASE_DEF) $dir/$design.def [stage_dir edit]/nets_routed.txt > $dir/routes_changed.txt} message]} {
+if {[catch {exec python3 scripts/routes_changed.py $::env(INTERLEAVE_BASE_DEF) $dir/$design.def $plan > $dir/routes_changed.txt} message]} {
     flow_error "routes changed outside the plan or could not be compared: $message"
 }
 flow_note [exec tail -n 1 $dir/routes_changed.txt]

@@ -181,7 +181,7 @@ macros. The packets, registers and sequence are those above, with these differen
   that can show done is valid 646 cycles after the accept (0.76 us at 850 MHz). The
   testbench runs the test once for each macro with a stuck bit in that macro alone,
   polls BIST_STATUS back to back from a different cycle each time, and measured 646
-  cycles on the RTL (sign-off ``bench`` of ``mrn_banks16``, run banks16-s5).
+  cycles on the RTL (sign-off ``bench`` of ``mrn_banks16``, run banks16-s6).
 - The predictor sweep takes the first 64 cycles after reset, and STATUS.ready reads 1
   from the 65th. A complete test returns all 26 macros to zero.
 

@@ -23,7 +23,8 @@ release 3.1 starts from a fault found by reading release 3.0 (BI-0); its plan wa
 through (BI-1 to BI-5), and the faults that its runs and readings found are the rows after
 them (BI-6 to BI-8). The sixteen-bank derivative of release 4.0 was worked through from the
 plan (SB-1 to SB-4), and the faults that its full passes and own checks found are the
-rows after them (SB-5, SB-6).
+rows after them (SB-5, SB-6). A fault in the record write, found later by reading 3.1
+and 4.0 against their Interface, is RW-1.
 
 The last column names what covers each row. Testbench runs are ``+test=NAME``,
 and a directed case prints ``CASE name ok``. Results are in runs/, not here.
@@ -839,7 +840,9 @@ and a directed case prints ``CASE name ok``. Results are in runs/, not here.
      - Runs banks16-t4 and banks16-t6: the worst slew at SS over the 3,312 nets into
        macro input pins went from 0.346 ns (banks16-t3, 2 over 0.32) to 0.205 ns (0
        over 0.288), and sign-off ``electrical`` passes in every mode and corner
-       (worst 0.257 ns, run banks16-s5; ``make banks16_macro_slew``).
+       (worst 0.257 ns, run banks16-s5; ``make banks16_macro_slew``). The same on
+       the mended layout of run banks16-t7: 0.201 ns into the macros, 0.262 ns at
+       sign-off (run banks16-s6).
    * - SB-6
      - budgets
      - medium
@@ -855,9 +858,29 @@ and a directed case prints ``CASE name ok``. Results are in runs/, not here.
        launch into them, and setup fell to +3.9 ps by the flow (run banks16-t5), so
        the ECO stage repairs setup to 25 ps on the routed block.
      - ``make banks16_clock_slew`` on run banks16-t6: 44.5 ps at SS, 31.5 at TT, 25.8
-       at FF in every mode; setup +29.6 ps at SS in run banks16-s5. The released
+       at FF in every mode; setup +29.6 ps at SS in run banks16-s5. On run
+       banks16-t7, 45.8 ps at SS and setup +38.7 ps (run banks16-s6). The released
        levels' trees are not rebuilt: the same script reads 64.6 ps (1.0) and
        69.1 ps (3.1) at SS inside their trees.
+   * - RW-1
+     - operation
+     - low
+     - Found by reading releases 3.1 and 4.0 against their Interface (Flush, Record,
+       Reset): the record write enable is ``record_lane & p3_valid`` and takes neither
+       the registered flush nor ``rst_n``. A group in P2 when ``rn_flush`` comes, or a
+       group whose P3 is the first reset cycle, is never presented but writes its
+       records, so the load 128 record ids older loses its training message (load A
+       with ``rn_ssn`` 30 at record id 0, load B at id 128 discarded, a message for id 0
+       with SSN 22: A shows ``rn_pred_ssn`` 0 where 22 is due). Every release has it.
+     - The enable takes ``~flush & rst_n`` in 3.1 and 4.0 (eco/record_write): in 4.0
+       from synthesis, in 3.1 in metal alone on five spares after the interleave edit.
+       The predictor and table writes keep no reset term, and the Interface says which
+       of them can land in reset, unseen at the ports. Releases 1.0 to 3.0 keep the
+       fault as an erratum (Integration notes).
+     - ``+test=flush`` case ``record_write_flush`` and ``+test=reset`` case
+       ``record_write_reset`` on the copies of 3.1 and 4.0, each seen failing without
+       the mend and on its own fault patch (``make record_write_bench_faults``); runs
+       interleave-s3 and banks16-s6 (SIGNOFF PASS).
 
 We did not add a load-store input carrying its own store-queue result into the
 confirm (DR-2). The unit's verify is table based by design, and the ordering

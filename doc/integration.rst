@@ -429,12 +429,13 @@ registers and the packet formats are 3.0's.
   pin order and outline; the Pin order written from 3.1's layout equals 3.0's line for
   line), so doc/pin_order_compact.rst holds for 3.1. The clock, port budgets, modes and
   SDCs are 3.0's.
-- Spares: 18 of the 1,008 are used (buffers of clusters 30, 31, 35, 36, 37, 40 and 41,
-  listed in the run record); 990 are left.
+- Spares: 23 of the 1,008 are used, 18 buffers of clusters 30, 31, 35, 36, 37, 40 and 41
+  for the interleave and an OA22 and four AO22s of clusters 32 and 33 for the record
+  write (both listed in the run records); 985 are left.
 - Masks: the change needs the twelve masks from V1 to M7, and none of the front-end
   layers, V0, M1, V7, M8, V8 or M9.
-- Timing, power and IR drop of 3.1 (run interleave-s2): setup +29.1 ps at SS in func and
-  mbist, hold +10.5 ps at FF and +24.5 ps at SS, shift hold +3.7 ps at FF (``scan_en``);
+- Timing, power and IR drop of 3.1 (run interleave-s3): setup +28.9 ps at SS in func and
+  mbist, hold +10.3 ps at FF and +24.3 ps at SS, shift hold +3.5 ps at FF (``scan_en``);
   port registers within 14.6 ps of the mean at SS, clock-pin slew 33.1 ps at TT; 46.50
   mW at the workload and 1.33% of IR drop on the worst rail, both estimates. 3.0's
   bumps and power file serve 3.1.
@@ -462,8 +463,8 @@ The clock, the port budgets, the modes and the SDCs are release 1.0's
 (constraints/mrn_func.sdc, mrn_shift.sdc, mrn_mbist.sdc). The registers, packets and
 rules for the neighbours are 3.1's, but for the width of BIST_FAIL and the shorter sweep
 and test. Figures that depend on the layout are from the level's sign-off, run
-banks16-s5, on the layout of run banks16-t6 (run record Sixteen predictor banks, closure
-and release), which ends SIGNOFF PASS in every mode; those that rest on the macros'
+banks16-s6, on the layout of run banks16-t7 (run record Record write under a flush and in
+reset), which ends SIGNOFF PASS in every mode; those that rest on the macros'
 typical-only views are estimates.
 
 The index of a load is
@@ -532,7 +533,7 @@ different banks unless they cross a 16 KB boundary.
 - Spares: 990 cells in 55 clusters of 2.1's mix (names ``spare_c<cluster>_``,
   dont_touch, inputs tied, outputs open), designed in as in 3.0, and none used. The four
   predictor columns and their channels hold no cluster, so the farthest standard cell
-  lies 32.6 um from a cluster (a cell in column C's channel, census of run banks16-t6)
+  lies 32.5 um from a cluster (a cell in column C's channel, census of run banks16-t7)
   and a later change in the predictor's channels needs longer wires than in 2.1 or 3.0
   (Specification of 4.0, Floorplan of release 4.0).
 - Erratum SP-13: release 4.0's Interface states the drop, as 3.0's does.
@@ -540,32 +541,33 @@ different banks unless they cross a 16 KB boundary.
   ``make compact`` does for 3.0, with the 64x64's views in place of the 128x64's.
 
 =====================================  ==========================  ==========================
-figure                                 3.1 (interleave-s2)         4.0 (banks16-s5)
+figure                                 3.1 (interleave-s3)         4.0 (banks16-s6)
 =====================================  ==========================  ==========================
-setup, SS, func and mbist              +29.1 ps                    +29.6 ps
-hold, FF and SS, func and mbist        +10.5 ps, +24.5 ps          +14.0 ps, +37.8 ps
-least hold in shift, FF                +3.7 ps (``scan_en``)       +14.0 ps (a scan path)
-``scan_en`` hold in shift, FF          +3.7 ps                     +36.7 ps
-port registers from the mean, SS       14.6 ps                     13.7 ps
-clock-pin slew, TT                     33.1 ps                     24.7 ps
-clock network slew, SS                 not read                    44.5 ps
-slew, SS                               met                         met, 0.257 ns
-power at the workload, TT              46.50 mW                    53.25 mW, 45.19 in macros
+setup, SS, func and mbist              +28.9 ps                    +38.7 ps
+hold, FF and SS, func and mbist        +10.3 ps, +24.3 ps          +11.6 ps, +39.3 ps
+least hold in shift, FF                +3.5 ps (``scan_en``)       +11.6 ps (a scan path)
+``scan_en`` hold in shift, FF          +3.5 ps                     +53.1 ps
+port registers from the mean, SS       14.6 ps                     10.6 ps
+clock-pin slew, TT                     33.1 ps                     25.0 ps
+clock network slew, SS                 not read                    45.8 ps
+slew, SS                               met, 0.290 ns               met, 0.262 ns
+power at the workload, TT              46.50 mW                    53.19 mW, 45.19 in macros
 static IR drop, VDD and VSS            1.25%, 1.33%                1.41%, 1.43% (10.0 mV)
 =====================================  ==========================  ==========================
 
-The ``scan_en`` hold of 4.0 was read by the layout tool on run banks16-s5's FF
+The ``scan_en`` hold of 4.0 was read by the layout tool on run banks16-s6's FF
 parasitics, and the clock network slew at SS by the level's own check on the final
 layout. Power and IR drop are estimates, and so is every figure through a macro. In run
-banks16-s5 the mean insertion from the ``clk`` pin to the registers is 369.8 ps at SS,
-257.9 ps at TT and 194.8 ps at FF, about 55 ps more than in the first full passes
+banks16-s6 the mean insertion from the ``clk`` pin to the registers is 372.8 ps at SS,
+261.2 ps at TT and 197.6 ps at FF, about 55 ps more than in the first full passes
 because the tree is built to 45 ps of slew over the whole network at SS, and the chip's
 tree takes the pin as a sink with that insertion as its pin delay, as for 1.1 (Clock).
-The path from ``rst_n`` to ``cfg_req_ready``, the one feedthrough from the west edge to
-the north edge, keeps +94.0 ps of setup at SS on the wider die.
+The least output setup at SS is +96.8 ps (``ldb_out_data[98]``), so the path from
+``rst_n`` to ``cfg_req_ready``, the one feedthrough from the west edge to the north edge,
+keeps at least that on the wider die.
 
-Power at the workload rises by 6.75 mW over 3.1, 6.02 mW of it in the macros: the
+Power at the workload rises by 6.69 mW over 3.1 (runs banks16-s6 and interleave-s3),
+6.02 mW of it in the macros: the
 specification's 1.1 mW for each of sixteen 64x64 banks against 1.6 mW for each of eight
 128x64 (4.80 mW), and the leakage that the views give eight more macros (1.03 mW). The
-clock tree, registers and logic add 0.74 mW together (run record Sixteen predictor
-banks, closure and release).
+clock tree, registers and logic add 0.68 mW together (0.32, 0.22 and 0.14 mW).

@@ -9,6 +9,9 @@ joined the level's locked limits as goals (die area 26,300 to 26,350 um2, aspect
 2.005). The RTL stayed frozen. Every change below is a flow setting that is empty for the
 seven released levels.
 
+The layout of 4.0 was later made again from synthesis with the record-write mend and the
+same flow (run banks16-t7, signed off in run banks16-s6, runs/record_write.rst).
+
 Slew into the macros
 --------------------
 

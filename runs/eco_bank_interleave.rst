@@ -11,6 +11,9 @@ the bank is PC bits 4:2 folded with 16:14 and 28:26, the row ``{f[8:3], f[11]}``
 entry ``f[10:9]``. The split of the index, the record, training, the sweep and BIST are
 unchanged.
 
+Release 3.1's layout now also carries the record-write stage after this edit (86 nets in
+all), signed off in run interleave-s3 (runs/record_write.rst).
+
 The source change is the patch set eco/bank_interleave, applied by make after the
 patches of release 3.0 to a copy in ``build/mrn_compact_eco1/src``: the bench cases
 (01), the interface and specification (02), the reference model and the bench's PC

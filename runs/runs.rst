@@ -802,3 +802,44 @@ runs that decided something are beside this table.
      - 0; eight final DEFs byte for byte
      - 51.35% (4.0)
      - release.rst
+   * - banks16-t7
+     - ``aa8f45f``
+     - the mended copy from synthesis, unchanged flow, final (DEF ``2a8b5388``)
+     - +28.5 (flow, final)
+     - 0
+     - +12.1 (flow)
+     - 0
+     - 0 router; clock network 45.8 ps at SS
+     - 51.14%
+     - record_write.rst
+   * - banks16-s6
+     - ``aa8f45f``
+     - whole sign-off of banks16-t7, every mode, ``--record``: SIGNOFF PASS, 28 passed
+     - +38.7
+     - 0
+     - +11.6, +39.3 (SS), +53.1 (``scan_en``)
+     - --
+     - 0; slew met (0.262 ns)
+     - 51.14%
+     - record_write.rst
+   * - interleave-e5
+     - ``cec781b``
+     - record stage on five spares after the interleave edit (86 nets), route, final
+       (DEF ``6afcbe54``); partial sign-off of lock, design, equiv and timing
+     - +28.9
+     - 0
+     - +10.3, +3.5 (shift)
+     - --
+     - 0 outside the plan
+     - 65.12%
+     - record_write.rst
+   * - interleave-s3
+     - ``cec781b``
+     - whole sign-off of interleave-e5, ``--record``: SIGNOFF PASS, 29 passed
+     - +28.9
+     - 0
+     - +10.3, +3.5 (shift)
+     - --
+     - 0; slew met (0.290 ns)
+     - 65.12%
+     - record_write.rst

@@ -100,19 +100,19 @@ mrn_banks16,bench_straight_line_lookups_per_group,4
 mrn_banks16,bench_verifies_per_cycle,3
 mrn_banks16,bench_verifies_per_cycle_strict,3
 mrn_banks16,bench_verify_latency_cycles,4
-mrn_banks16,cell_area_um2,8182.22
+mrn_banks16,cell_area_um2,8127.5
 mrn_banks16,core_area_um2,25596.2
 mrn_banks16,die_area_um2,26335.1
 mrn_banks16,die_aspect,2
 mrn_banks16,excepted_endpoints,0
 mrn_banks16,exceptions,3
-mrn_banks16,hold_slack_ns,0.013953
+mrn_banks16,hold_slack_ns,0.011624
 mrn_banks16,period_ns,1.176
-mrn_banks16,power_mw,53.2455
-mrn_banks16,setup_slack_ns,0.029617
-mrn_banks16,synth_cells,50641
+mrn_banks16,power_mw,53.1884
+mrn_banks16,setup_slack_ns,0.038692
+mrn_banks16,synth_cells,50666
 mrn_banks16,timed_endpoints,55037
-mrn_banks16,wire_length_um,659128
+mrn_banks16,wire_length_um,654851
 mrn_compact,bench_mbist_clean_cycles,1286
 mrn_compact,bench_mbist_cycles,1286
 mrn_compact,bench_predict_latency_cycles,5
@@ -155,13 +155,13 @@ mrn_compact_eco1,die_area_um2,17153.2
 mrn_compact_eco1,die_aspect,2
 mrn_compact_eco1,excepted_endpoints,0
 mrn_compact_eco1,exceptions,3
-mrn_compact_eco1,hold_slack_ns,0.003692
+mrn_compact_eco1,hold_slack_ns,0.003534
 mrn_compact_eco1,period_ns,1.176
-mrn_compact_eco1,power_mw,46.4973
-mrn_compact_eco1,setup_slack_ns,0.029057
-mrn_compact_eco1,synth_cells,46159
+mrn_compact_eco1,power_mw,46.4979
+mrn_compact_eco1,setup_slack_ns,0.028878
+mrn_compact_eco1,synth_cells,45756
 mrn_compact_eco1,timed_endpoints,46707
-mrn_compact_eco1,wire_length_um,561927
+mrn_compact_eco1,wire_length_um,562019
 mrn_eco1,bench_mbist_clean_cycles,1286
 mrn_eco1,bench_mbist_cycles,1286
 mrn_eco1,bench_predict_latency_cycles,5

@@ -188,9 +188,12 @@ Not run
 -------
 
 No whole ``make signoff`` on a clean clone was made for the mended levels: 3.1 and 4.0
-were signed off in the working build, in which the six other layouts came out byte for
-byte (``c0e444c9...``, ``8f325075...``, ``a31240df...``, ``ec30e2e7...``,
-``402b8c5e...``, ``e5141e96...``). No case checks the interface row "flush while a group
+were signed off in the working build. ``make layouts`` on a clean clone of ``6b7f540``
+(empty build folder and home, 43.6 minutes) gave all eight final DEFs byte for byte:
+``c0e444c9...``, ``8f325075...``, ``a31240df...``, ``ec30e2e7...``, ``402b8c5e...`` and
+``e5141e96...`` as released, 3.1's ``6afcbe54...`` and 4.0's ``2a8b5388...`` as signed
+off here, with the committed power files unchanged. CI on a clean clone of ``6b7f540``
+passed its 26 steps in 567 s. No case checks the interface row "flush while a group
 is in P3", whose records are still written, and the reference model does not model the
 predictor writes that land in reset, since it clears the predictor on reset. Releases
 1.0 to 3.0 keep the fault (Integration notes, Erratum on the record write).

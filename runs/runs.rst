@@ -843,3 +843,23 @@ runs that decided something are beside this table.
      - 0; slew met (0.290 ns)
      - 65.12%
      - record_write.rst
+   * - ci-mend
+     - ``6b7f540``, clean clone
+     - ``.ci/run``: 26 passed, 0 failed, 567 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - record_write.rst
+   * - layouts-mend
+     - ``6b7f540``, clean clone
+     - ``make layouts``, empty build folder and home: eight final DEFs byte for byte, 43.6 min
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - record_write.rst

@@ -192,8 +192,16 @@ were signed off in the working build. ``make layouts`` on a clean clone of ``6b7
 (empty build folder and home, 43.6 minutes) gave all eight final DEFs byte for byte:
 ``c0e444c9...``, ``8f325075...``, ``a31240df...``, ``ec30e2e7...``, ``402b8c5e...`` and
 ``e5141e96...`` as released, 3.1's ``6afcbe54...`` and 4.0's ``2a8b5388...`` as signed
-off here, with the committed power files unchanged. CI on a clean clone of ``6b7f540``
-passed its 26 steps in 567 s. No case checks the interface row "flush while a group
+off here, with the committed power files unchanged. On that build, ``signoff run ... --release``
+with the new rows of runs/signoff.csv judged ended::
+
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS mrn_compact_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS mrn_banks16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 27.7 and 36.4 minutes, side by side at 7 cores each. CI on a clean clone of
+``6b7f540`` passed its 26 steps in 567 s. No case checks the interface row "flush while a group
 is in P3", whose records are still written, and the reference model does not model the
 predictor writes that land in reset, since it clears the predictor on reset. Releases
 1.0 to 3.0 keep the fault (Integration notes, Erratum on the record write).

@@ -863,3 +863,14 @@ runs that decided something are beside this table.
      - --
      - --
      - record_write.rst
+   * - release-mend
+     - ``6b7f540``, clean clone
+     - ``signoff run --release`` of 3.1 and 4.0 on the layouts-mend build: SIGNOFF PASS,
+       30 and 29 passed, ``record`` 28 of 28 in each
+     - +28.9 (3.1), +38.7 (4.0)
+     - 0
+     - +10.3 (3.1), +11.6 (4.0)
+     - --
+     - 0
+     - --
+     - record_write.rst
